@@ -20,27 +20,21 @@ set_cell_padding $detail_pad_sites
 # ------------------------------------------------------------------
 
 # An adjustment is the share of each layer's tracks that the global
-# router keeps back for the detailed router. With 0.50 on M2, 0.35 on M3
-# and 0.20 to 0.15 above, run r06's global route showed no overflow
-# while its first detailed-route pass met 27,105 markers (M2 16,387,
-# M3 5,495, M4 3,006): the global route promised tracks that pin access,
-# the M2 rails and the M2-to-M5 via stacks under every M5 strap take.
-# M2 carries the followpin rails and nearly every pin access of the
-# 7.5-track rows, and M3 is the first free vertical layer above the pins.
-# M4 stays lower, and M6 and M7 keep almost no reserve, because the
-# staging macros block M1 to M4, and the M5 straps run over them, so
-# every wire across the macro columns takes M5 to M7, and M6 and M7
-# also carry the trunk and the upper tree levels. Run r07 overflowed
-# over the east staging column with 0.40 on M4 and 0.25 on M6 (1,256 and
-# 1,637 gcells after two extra iterations), and did not settle in 15
-# with 0.15 on M6; with 0.05 the overflow after two fell to 219.
+# router keeps back for the detailed router. M2 carries the followpin
+# rails and nearly every pin access of the 7.5-track rows, and M3 is the
+# first free vertical layer above the pins, so they keep the most. Run
+# r06 settled with these values and its detailed route converged (27,105,
+# 5,120 and 3,876 markers over the first three passes). Run r07 raised
+# them (0.60, 0.50, 0.30 on M2 to M4) together with a spread placement,
+# and its global route overflowed over the east staging column, where
+# the macros block M1 to M4 and every crossing wire takes M5 to M7.
 set layer_adjustments {
-  M2 0.60
-  M3 0.50
-  M4 0.30
-  M5 0.30
-  M6 0.05
-  M7 0.05
+  M2 0.50
+  M3 0.35
+  M4 0.20
+  M5 0.20
+  M6 0.15
+  M7 0.15
 }
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -103,16 +103,17 @@ set scan_twins {
 # ------------------------------------------------------------------
 
 # The standard cells fill about 39% of the core that the macros leave
-# free. At a target density of 0.62 the placer packed them into clumps,
-# and the first detailed-route pass of run r06 met 27,105 markers, 9,138
-# of them M2 end-of-line keep-outs among crowded pins. A target just above
-# the padded fill spreads the cells evenly.
-set place_density     0.55
+# free. Run r07 spread them at 0.55 with one empty site beside every
+# cell: its first detailed-route pass still met 21,787 markers (27,105 at
+# 0.62 in run r06), and its global route no longer settled east of the
+# staging columns. Run r06's 0.62 without padding is the setting whose
+# global route settled and whose detailed route converged, and it lies
+# in the kit's own range.
+set place_density     0.62
 set timing_driven     1
 set routability_driven 1
 
 # Empty sites on each side of every cell, in global and detailed
-# placement: with the 7.5-track rows, neighbouring cells' M1 pins are
-# otherwise reached by M2 stubs that break end-of-line spacing.
-set place_pad_sites   1
-set detail_pad_sites  1
+# placement (none: see above).
+set place_pad_sites   0
+set detail_pad_sites  0
