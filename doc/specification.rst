@@ -676,11 +676,11 @@ get no well taps, and soft blockages keep logic out of the channel mouths.
 8.3 Pins
 --------
 
-The 1,038 stream pins sit on M4 and M6 along the west edge, port A on the
-south half and port B on the north half. Within a port the lanes run south to
-north in the PHY's lane order, with each lane's receive and transmit bits side
-by side. pclk and pclk_rst_n sit at the south end of the west edge. The
-register port, scan pins, cfg_clk and cfg_rst_n sit on the north edge.
+The 1,034 stream pins (517 a port) sit on M4 and M6 along the west edge, port
+A on the south half and port B on the north half. Within a port the lanes run
+south to north in the PHY's lane order, with each lane's receive and transmit
+bits side by side. pclk and pclk_rst_n sit at the south end of the west edge.
+The register port, scan pins, cfg_clk and cfg_rst_n sit on the north edge.
 Signals use M1 to M7 only.
 
 9. Power grid
