@@ -64,7 +64,7 @@
       "+test=overflow",
       "+test=oneway",
       "+test=registers",
-      "+test=reset_pclk",
+      "+test=reset_pclk,reset_pclk_access",
       "+test=reset_cfg",
       "+test=idle"
     ]

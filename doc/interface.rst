@@ -189,7 +189,12 @@ fixed as follows.
    * - a register access arrives in the first cycle after either reset ends
      - it is accepted and completed normally
    * - a pclk reset during a register access
-     - reg_ack stays low, and the access is done once after the pclk reset ends
+     - reg_ack stays low, and the access is done after the pclk reset ends.
+       An access that the pclk side acknowledged before the cfg_clk side
+       sees the reset still ends with reg_ack within three cfg_clk cycles
+       of the reset's assertion, with the read data from before the reset.
+       A write that the pclk side carried out before the reset is carried
+       out again after it, so it takes effect
    * - a cfg reset during a register access
      - no reg_ack is given, and a write that the pclk side has already seen takes effect
    * - the two links' counters and registers

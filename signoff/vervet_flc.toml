@@ -40,13 +40,44 @@ driver = "BUFx2_ASAP7_75t_R"
 name   = "cfg_*"
 driver = "BUFx2_ASAP7_75t_R"
 
-# Scan pins in functional mode, where the chains are idle
+# Test controls, held by case analysis in both modes or a clock
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_mode"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_en"
+driver    = "BUFx2_ASAP7_75t_R"
+
+# Scan pins in functional mode, where the chains are idle. Chain 15
+# keeps the register port's budget on cfg_clk and chains 0 to 14 the
+# pclk stream budget, which chain 15's budget also meets.
+[[timing.port]]
+name      = "scan_in[15]"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out[15]"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
 driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4]
 load_ff   = 10.0
 
 # Shift mode: the streams and the register port keep their functional
@@ -76,11 +107,15 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
 load_ff   = 10.0
 
 # ------------------------------------------------------------------

@@ -1358,10 +1358,17 @@ module vervet_flc_tb;
   // partners restart their links with it and send well-formed decoy flits
   // with seq 0 while the block is in reset, which it must ignore.
   real pclk_reset_ns;
+  real pclk_release_ns;
 
   task automatic pclk_reset_pulse(int hold_cycles, bit restart_traffic, int flits);
     @(negedge pclk);
     #(period_ns / 4.0);
+    pclk_reset_now(hold_cycles, restart_traffic, flits);
+  endtask
+
+  // Asserted at the time of the call, for sweeps that place the reset
+  // anywhere against both clocks
+  task automatic pclk_reset_now(int hold_cycles, bit restart_traffic, int flits);
     pclk_rst_n = 0;
     pclk_reset_ns = $realtime;
     host.restart();
@@ -1373,6 +1380,7 @@ module vervet_flc_tb;
     repeat (hold_cycles) @(negedge pclk);
     #(period_ns / 4.0);
     pclk_rst_n = 1;
+    pclk_release_ns = $realtime;
     repeat (SYNC_CYCLES - 1) @(negedge pclk);
     #(period_ns / 4.0);
     tx_quiet = 0;
@@ -1471,6 +1479,130 @@ module vervet_flc_tb;
       reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after the pclk reset");
       drain(3000, "traffic after a quiet pclk reset");
     join
+  endtask
+
+  // A pclk reset swept over one access, read and write, at two points of
+  // every pclk cycle from reg_req to the end of the handshake. The points
+  // lie 0.06 ns and 0.53 ns after the request's cfg_clk phase, one between
+  // a cfg_clk edge and the next pclk edge and one after that pclk edge, so
+  // every order of the reset against both clocks' rising edges is tried.
+  localparam int  ACCESS_CYCLES     = 64;
+  localparam real RESET_PHASE_NS[2] = '{0.06, 0.53};
+
+  real reg_ack_rises [$];
+
+  always @(posedge reg_ack)
+    reg_ack_rises.push_back($realtime);
+
+  // An access that the pclk side acknowledged just before the reset can
+  // still end with reg_ack while the reset is asserted, until the cfg_clk
+  // side has synchronized the reset. +strict_reg_ack fails such an
+  // acknowledge, and without it the acknowledge is only reported.
+  task automatic test_reset_pclk_access();
+    bit        strict_reg_ack = $test$plusargs("strict_reg_ack");
+    bit        write;
+    string     access;
+    bit [31:0] held;
+    bit [31:0] pattern;
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit        error;
+    bit        acked;
+    real       reset_at_ns;
+    real       reset_ns;
+    real       release_ns;
+    real       ack_ns;
+    real       ack_delay_ns;
+    string     where;
+    int        step = 0;
+    int        acks_before = 0;
+    int        acks_during = 0;
+    int        acks_after = 0;
+
+    for (int offset = 0; offset < ACCESS_CYCLES; offset++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          write       = kind == 1;
+          access      = write ? "write" : "read";
+          held        = 32'hA5A5_0000 + step;
+          pattern     = 32'h5A5A_0000 + step;
+          reset_at_ns = offset * period_ns + RESET_PHASE_NS[phase];
+          where       = $sformatf("pclk reset access step %0d (%s, reset %.2f ns after reg_req)", step, access,
+                                  reset_at_ns);
+
+          reg_write_word(ADDR_SCRATCH, held);
+          reg_ack_rises.delete();
+          fork
+            reg_access(write, ADDR_SCRATCH, pattern, rdata, error, acked);
+            begin
+              @(posedge reg_req);
+              #(reset_at_ns);
+              pclk_reset_now(40, 0, 0);
+            end
+          join
+          reset_ns   = pclk_reset_ns;
+          release_ns = pclk_release_ns;
+          repeat (3) @(negedge cfg_clk);
+
+          // one acknowledge
+          if (!acked || reg_ack_rises.size() != 1) begin
+            check_fail($sformatf("%s: %0d acknowledges for one access", where, reg_ack_rises.size()));
+            step++;
+            continue;
+          end
+          ack_ns       = reg_ack_rises[0];
+          ack_delay_ns = ack_ns - reset_ns;
+          reg_read(ADDR_SCRATCH, value);
+          if (error)
+            check_fail($sformatf("%s: reg_error on SCRATCH", where));
+
+          // acknowledged before the reset
+          if (ack_ns < reset_ns) begin
+            acks_before++;
+            if (!write && rdata != held)
+              check_fail($sformatf("%s: read acknowledged before the reset returned %08h, expected %08h", where,
+                                   rdata, held));
+            if (value != 0)
+              check_fail($sformatf("%s: access acknowledged before the reset, SCRATCH reads %08h after it",
+                                   where, value));
+          end
+
+          // acknowledged while the reset is asserted
+          else if (ack_ns <= release_ns) begin
+            acks_during++;
+            if (strict_reg_ack)
+              check_fail($sformatf("%s: strict reg_ack check: reg_ack %.2f ns after the reset was asserted, %.2f ns before it ended",
+                                   where, ack_delay_ns, release_ns - ack_ns));
+            else
+              $display("%s: reg_ack %.2f ns after the reset was asserted, %.2f ns before it ended (strict reg_ack check off)",
+                       where, ack_delay_ns, release_ns - ack_ns);
+            if (ack_delay_ns > 3 * cfg_period_ns)
+              check_fail($sformatf("%s: reset window check: reg_ack %.2f ns after the reset, over 3 cfg_clk periods", where,
+                                   ack_delay_ns));
+            if (!write && rdata != held)
+              check_fail($sformatf("%s: reset window check: read in the window returned %08h, expected %08h", where,
+                                   rdata, held));
+            if (value != 0)
+              check_fail($sformatf("%s: reset window check: acknowledged in the window, SCRATCH reads %08h after the reset",
+                                   where, value));
+          end
+
+          // done once after the reset
+          else begin
+            acks_after++;
+            if (write && value != pattern)
+              check_fail($sformatf("%s: reset window check: write after the reset left SCRATCH at %08h, expected %08h",
+                                   where, value, pattern));
+            if (!write && (rdata != 0 || value != 0))
+              check_fail($sformatf("%s: reset window check: read after the reset returned %08h, SCRATCH reads %08h",
+                                   where, rdata, value));
+          end
+          step++;
+        end
+      end
+    end
+    $display("pclk reset access: %0d steps, reg_ack before the reset %0d, during it %0d, after it %0d", step,
+             acks_before, acks_during, acks_after);
   endtask
 
   task automatic cfg_reset_pulse(int hold_cycles);
@@ -2399,8 +2531,19 @@ module vervet_flc_tb;
     $finish;
   endtask
 
+  // A run may name several tests, separated by commas, and each one
+  // starts from its own reset. The sign-off flow allows twelve runs.
   initial begin
+    string tests [$];
+    int    first = 0;
+
     void'($value$plusargs("test=%s", test_name));
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        tests.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
     init_tables();
     sb       = new();
     host     = new("port A", PORT_A, sb);
@@ -2413,23 +2556,26 @@ module vervet_flc_tb;
     end
     check_vectors();
 
-    reset_block();
-    case (test_name)
-      "workload":  test_workload();
-      "l0p_a":     test_l0p(PORT_A);
-      "l0p_b":     test_l0p(PORT_B);
-      "errors_a":  test_errors_a();
-      "errors_b":  test_errors_b();
-      "replay":    test_replay();
-      "overflow":  test_overflow();
-      "oneway":    test_oneway();
-      "registers": test_registers();
-      "reset_pclk": test_reset_pclk();
-      "reset_cfg": test_reset_cfg();
-      "idle":      test_idle();
-      default:     check_fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain(10000, "end of test");
+    foreach (tests[k]) begin
+      reset_block();
+      case (tests[k])
+        "workload":          test_workload();
+        "l0p_a":             test_l0p(PORT_A);
+        "l0p_b":             test_l0p(PORT_B);
+        "errors_a":          test_errors_a();
+        "errors_b":          test_errors_b();
+        "replay":            test_replay();
+        "overflow":          test_overflow();
+        "oneway":            test_oneway();
+        "registers":         test_registers();
+        "reset_pclk":        test_reset_pclk();
+        "reset_pclk_access": test_reset_pclk_access();
+        "reset_cfg":         test_reset_cfg();
+        "idle":              test_idle();
+        default:             check_fail($sformatf("unknown test %s", tests[k]));
+      endcase
+      drain(10000, $sformatf("end of test %s", tests[k]));
+    end
     finish_bench();
   end
 
