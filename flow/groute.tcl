@@ -50,8 +50,31 @@ foreach {layer adjustment} $layer_adjustments {
 set congestion_report $build_dir/6_groute_congestion.rpt
 file delete $congestion_report
 
+# Where a clock net's double-width, double-spacing rule finds no room
+# after the set iterations, the router routes that net without the rule
+# and says so (GRT-0273). With the tool's 50 iterations a round, run r07
+# spent over an hour before the first such net, and with 3 a trial on
+# run r08's tree settled after four nets. The database drops the rule of
+# those nets too, so that the detailed router follows the guides, and
+# the report lists them.
+set congestion_iterations 10
+set ndr_dropped {}
+
 proc route_or_stop {args} {
-  if {[catch {global_route -congestion_report_file $::congestion_report {*}$args} message]} {
+  set command [list global_route -congestion_iterations $::congestion_iterations \
+    -congestion_report_file $::congestion_report {*}$args]
+  set ::route_output ""
+  set failed [catch {tee -variable ::route_output $command} message]
+  foreach {line name} [regexp -all -inline {Disabled NDR[^\n]* for net: (\S+)} $::route_output] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+    if {$name ni $::ndr_dropped} {
+      lappend ::ndr_dropped $name
+    }
+  }
+  if {$failed} {
     set markers 0
     if {[file exists $::congestion_report]} {
       set handle [open $::congestion_report]
@@ -141,6 +164,10 @@ puts $handle [format "%-28s %.1f" "hold WNS (ps, fast)" [sta::time_sta_ui [sta::
 puts $handle [format "%-28s %.1f" "hold TNS (ps, fast)" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 puts $handle [format "%-28s %d" "overflow (gcells)"    0]
 puts $handle [format "%-28s %d" "antenna violations"   $antenna_count]
+puts $handle [format "%-28s %d" "clock nets without NDR" [llength $ndr_dropped]]
+foreach name $ndr_dropped {
+  puts $handle [format "  %s" $name]
+}
 puts $handle [format "%-28s %d" "placed cells"         [dict get $counts cells]]
 puts $handle [format "%-28s %d" "hold buffers"         [dict get $counts hold_buffers]]
 puts $handle [format "%-28s %d" "macros"               [dict get $counts macros]]
