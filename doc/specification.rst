@@ -496,7 +496,7 @@ scan_clk   10 ns        north edge; muxed in at both roots in shift mode
 
 A root mux (``u_pclk_mux``) within a few microns of the pclk pin selects
 scan_clk while scan_mode is high. A trunk, placed by the project's own
-script on M7 and M6 at double width and spacing, runs from the root to four
+script on M7 and M6 at double spacing, runs from the root to four
 regional gates and one free-running branch, and the tool builds only the
 trees below them. The gates and their enables are listed below.
 
@@ -549,8 +549,9 @@ Gate clones
 Trunk route and layers
   Each copy is fed by its own chain of BUFx12f cells placed on the
   straight line from the root, one every 100 um after the first. The
-  chain nets carry a rule of twice the width and twice the spacing, and
-  they carry the clock signal type, so that the global router gives them
+  chain nets carry a rule of twice the spacing at the default width on M6
+  and M7, because the kit's width tables allow no double width there.
+  They carry the clock signal type, so that the global router gives them
   the clock layer range, M6 and M7, as it does every clock net that drives
   no register. The upper levels of each tree and the macros' leaf buffer
   feeds take the same range.

@@ -229,12 +229,17 @@ foreach entry $clones {
 # Routing rule for the trunk
 # ------------------------------------------------------------------
 
+# The kit's width tables allow only 0.024 or 0.12 um on M4 and M5 and
+# 0.032 or 0.16 um on M6 and M7, and a double-width trunk left 435 Rect
+# Only markers on its via stacks after ten passes of run r08's detailed
+# route. The rule therefore keeps the default width and doubles the
+# spacing, on the trunk layers alone.
 set tech [$db getTech]
 set widths {}
 set spaces {}
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $layer_name [expr {[$layer getWidth] / double($dbu)}]
   lappend spaces $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spaces

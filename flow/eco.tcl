@@ -108,7 +108,8 @@ proc net_signatures {} {
 # Repair
 # ------------------------------------------------------------------
 
-set repair_needed [expr {$setup_wns < 0 || $hold_wns < $hold_margin_ps}]
+set electrical_before [sta::max_slew_violation_count]
+set repair_needed [expr {$setup_wns < 0 || $hold_wns < $hold_margin_ps || $electrical_before > 0}]
 set changed_nets {}
 set route_result "not needed"
 
@@ -120,6 +121,9 @@ if {$repair_needed} {
   }
 
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin_ps
 
@@ -200,6 +204,7 @@ if {$repair_needed} {
 # ------------------------------------------------------------------
 
 set after [timing_figures]
+set electrical_after [sta::max_slew_violation_count]
 
 set report_file $build_dir/8_eco_report.txt
 set handle [open $report_file w]
@@ -209,6 +214,7 @@ puts $handle [format "%-28s %12s %12s" "" before after]
 foreach label {"setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)"} old $before new $after {
   puts $handle [format "%-28s %12.1f %12.1f" $label $old $new]
 }
+puts $handle [format "%-28s %12d %12d" "slew violations (pins)" $electrical_before $electrical_after]
 puts $handle ""
 puts $handle [format "%-28s %s" "repair" [expr {$repair_needed ? "run" : "not needed"}]]
 puts $handle [format "%-28s %d" "changed nets" [llength $changed_nets]]

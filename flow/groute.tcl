@@ -117,6 +117,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# Timing repair loads nets that were legal before. On run r08 it left 88
+# pins over the slew limit, most on the scan enable tree, and a second
+# electrical repair cleared all but one.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental

@@ -18,29 +18,28 @@ north).
 ## Targets and results
 
 The table gives each target of the specification with the figure measured
-so far and the run that made it. The design has been placed, given its
-clock trunk and trees, and globally routed (run r06). No detailed route
-has finished, so no timing, drop, DRC or LVS figure below comes from an
-extracted layout, and the design is not signed off. Figures from placement
-or global-route parasitics are marked as estimates. Run r07 (commit
-e6a369f) repaired hold at the fast corner after the tree but did not
-settle its global route.
+so far and the run that made it. Run r08 (commit 06d9feb, a clean clone)
+ran its detailed route for ten passes and was stopped there (see Status),
+so no routed database exists yet. No timing, drop, DRC or LVS figure below
+comes from an extracted layout, and the design is not signed off. Figures
+from placement or global-route parasitics are marked as estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r04 |
 | B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r04 |
 | Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r04 |
-| pclk setup, slow corner | WNS at least 0 | +0.9 ps (estimate, global route) | r06 |
-| Hold, slow and fast corners | 10 ps uncertainty, slack at least 0 | +8.7 ps fast (estimate, after the tree); +5.2 ps slow (estimate, global route) | r07, r06 |
-| pclk insertion from the pin | at most 350 ps | 296 to 354 ps (estimate, placed tree, M6 clock wires) | r07 |
-| pclk skew | at most 80 ps | 58 ps (estimate, placed tree) | r07 |
+| pclk setup, slow corner | WNS at least 0 | +1.2 ps (estimate, global route) | r08 |
+| Hold, slow and fast corners | 10 ps uncertainty, slack at least 0 | +4.5 ps fast (estimate, global route) | r08 |
+| pclk insertion from the pin | at most 350 ps | 291 to 324 ps (estimate, placed tree, M6 clock wires); 329 to 461 ps (estimate, global route, the kit's default clock wire) | r08 |
+| pclk skew | at most 80 ps | 34 ps (estimate, placed tree); 131 ps (estimate, global route) | r08 |
 | Idle power ratio | at most 15% | 4.2% (estimate, global-route netlist) | r05 |
-| Static IR drop | at most 3% per rail | not measured (no routed layout) | -- |
-| SLVT share | at most 35% | 22.6% | r06 |
-| Utilization at the floorplan | 50% | 50.5% (51.2% after global route) | r06 |
-| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r06 |
-| Placed cells | about 50,000 (plan) | 94,146 with 1,944 hold buffers after global route; 96,808 after the tree | r06, r07 |
+| Static IR drop | at most 3% per rail | not measured (no extracted layout) | -- |
+| SLVT share | at most 35% | 22.2% | r08 |
+| Utilization at the floorplan | 50% | 50.5% (51.6% after global route) | r08 |
+| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r08 |
+| Placed cells | about 50,000 (plan) | 96,055 after global route | r08 |
+| Detailed-route markers | none | 437 after ten passes, 435 of them Rect Only on the trunk's double-width rule; stopped, no routed database | r08 |
 | Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation passes | r05 |
 | Coverage | 90% of lines and branches | 99.4% and 99.4% | r05 |
 | Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r04 |
@@ -50,35 +49,59 @@ settle its global route.
 The design is not signed off. The RTL, the testbench, the models, both
 modes' constraints and every flow stage from synthesis to GDS are in
 place, and `make signoff` runs the whole flow, builds the hand-off views,
-and runs the `signoff` command and the project's own scripts. No run has
-yet reached the end of detailed routing.
+and runs the `signoff` command and the project's own scripts.
 
-The clean-clone run r06 routed globally with no overflow, but its detailed
-route needed over two hours on 10 threads and still held 3,876 markers
-after its third pass, most of them M2 end-of-line keep-outs. Run r07
-spread the placement (density 0.55, one site of padding), raised the
-global router's reserves on M2 and M3, put the non-leaf clock nets on M6
-and M7, and repaired hold at the fast corner after the tree (+8.7 ps).
-Its global route then overflowed over and beside the staging macros and
-did not settle in 80 minutes. A trial detailed route on that database
-gave 21,787 markers after its first pass against r06's 27,105, a fifth
-fewer, so the spread placement is not the main cause of the M2 markers.
-The records are runs/r06_first_full_pass.rst and
-runs/r07_first_full_pass.rst.
+Run r08 returned to the placement and global-route settings of run r06
+(density 0.62, no padding, reserves 0.50 to 0.15), which were already in
+the kit's range, and kept from run r07 only what adds no routing demand:
+fast-corner hold repair before routing, pin access in the detailed router
+alone, one antenna round and the detailed router held to M2 to M7. Its
+global route overflowed first in the corridor between the east staging
+column and the retry macros, on the staging read data, and settled once
+the router had dropped the non-default rule of one clock root net
+(clknet_0_clk_ba). The stage now runs 10 congestion iterations a round, so
+that this happens in minutes. Its detailed route fell from 27,163 markers
+after the first pass to 856 after the fourth and 437 after the tenth, 3.3
+hours on 10 threads. By the fifth pass every marker but nine was a Rect
+Only marker on the trunk and pad nets on M4 to M6, where the trunk's
+double-width rule meets its via stacks. The kit's width tables allow no
+double width on M4 to M7. The count then fell by about ten a pass, so the
+route was stopped after the tenth, and no routed database exists. The
+trunk rule now keeps the default width and doubles the spacing on M6 and
+M7 alone, and the global-route stage repairs slew, capacitance and fanout
+again after its timing repair, which had left 88 pins over the slew limit.
+The record is runs/r08_routed_layout.rst.
+
+Run r09 judged one other macro arrangement at the global route: each
+direction's staging beside its reader. The corridor then settled in five
+iterations with every clock rule kept, but the receive units followed
+their staging away from their pins, so it was not adopted
+(runs/r09_staging_swap.rst).
+
+The trunk runs to 20 gate copies, and its nets carry the clock signal type
+and a rule of double spacing at the default width on M6 and M7. The flow
+gives clock nets that drive no register the layer range M6 to M7, and run
+r08's global route put 3,767 um of the 3,780 um of trunk guides on those
+layers (run r06 had put the trunk on M4 and M5).
 
 On the clock-tree and global-route databases of earlier runs, `signoff`
 passed equiv, rtl, gatesim, size, crossings and structure.
 
-The trunk runs to 20 gate copies, and its nets carry a double-width,
-double-spacing rule and the clock signal type. The flow now gives clock
-nets the layer range M6 to M7, which the global router applies to every
-clock net that drives no register. In run r06 that range was M4 to M7 and
-the trunk went to M4 and M5. No routed trunk on M6 and M7 has been
-measured yet.
-
 Open items are listed in `signoff/pending`, with their figures. A
 standard flit with data in bytes 12 to 15 of slot 7 loses that slot (the
-specification's open items).
+specification's open items). Port B's partner sees that flit acknowledged
+like any other, with no NAK and no replay, so it has no sign of the loss.
+Port A's partner receives a well-formed flit whose slot 7 is empty, and
+B_FORMAT_ERRORS counts the flit (interface notes, section 5.9).
+
+The bench run `reset_pclk,reset_pclk_access` sweeps a pclk reset over a
+register access at two points of every pclk cycle, reads and writes. The
+strict reading of the interface's special-case table, that reg_ack stays
+low once the reset is asserted, failed at 80 of 256 steps: an access that
+the pclk side had acknowledged before the cfg_clk side saw the reset still
+ended with reg_ack, up to 20 ns into the reset, with the right read data.
+The table now states that window, the bench checks it at every step, and
+the strict check stays in the bench behind `+strict_reg_ack`.
 
 Three mutants survive the bench. Two only hold a clock gate open (a test
 enable stuck at 1, and an ingress busy term stuck at 1 in a gate enable),
