@@ -9,8 +9,7 @@ Vervet-FLC Flow Runs
 Each run that decided something is listed below, with its record beside
 this table. Timing is at the slow corner with 5% OCV and the specification's
 uncertainty, with ideal clocks before the clock tree. Overflow and DRC
-counts start with global and detailed routing, which these runs did not
-reach.
+counts start with global and detailed routing.
 
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 Run    Date        Commit       Stage        WNS (ps)    TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)   Cells
@@ -22,6 +21,8 @@ r04    2026-12-20  9a48193      placement    +2.0        0           +6.9       
 r05    2026-12-20  925cbc2+     global rt.   -1.7        -0.003      +5.0       0         --     --           94,219
 r06    2026-12-21  0a45c7b..    det. route   +0.9        0           +5.2       0         3,876  12,784       94,146
 r07    2026-12-21  e6a369f      clock tree   +0.3        0           +8.7 (f)   not set.  --     12,994       96,808
+r08    2026-12-21  06d9feb..    det. route   +1.2        0           +4.5 (f)   0         437    12,924       96,055
+r09    2026-12-21  06d9feb+     global rt.   -0.4        -0.0005     +4.8 (f)   0         --     12,899       95,817
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -32,7 +33,12 @@ hold is at the slow corner. Run r06's DRC figure is the detailed router's
 marker count after its third pass; the route had not finished. Run r07
 ran from a clean clone brought forward between stages (its record names
 the commits); its hold figure is the fast corner's, on placement
-parasitics after the tree, and its global route did not settle.
+parasitics after the tree, and its global route did not settle. Run r08
+ran from a clean clone at 1b32f83, brought forward to 06d9feb before its
+global route; its timing is from the global route, its hold at the fast
+corner, and its DRC figure is the detailed router's marker count after
+pass 10 (the eleventh), where it was stopped. Run r09 is a floorplan study on a
+copy with one change to the macro placement, taken to the global route.
 
 Run r04 repeated r03's flow on a later commit whose changes lie
 in the bench and the documents, and gave the same placement to the cell,

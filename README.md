@@ -19,10 +19,11 @@ north).
 
 The table gives each target of the specification with the figure measured
 so far and the run that made it. Run r08 (commit 06d9feb, a clean clone)
-ran its detailed route for ten passes and was stopped there (see Status),
-so no routed database exists yet. No timing, drop, DRC or LVS figure below
-comes from an extracted layout, and the design is not signed off. Figures
-from placement or global-route parasitics are marked as estimates.
+ran its detailed route for eleven passes and was stopped there (see
+Status), so no routed database exists yet. No timing, drop, DRC or LVS
+figure below comes from an extracted layout, and the design is not signed
+off. Figures from placement or global-route parasitics are marked as
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,15 +32,15 @@ from placement or global-route parasitics are marked as estimates.
 | Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r04 |
 | pclk setup, slow corner | WNS at least 0 | +1.2 ps (estimate, global route) | r08 |
 | Hold, slow and fast corners | 10 ps uncertainty, slack at least 0 | +4.5 ps fast (estimate, global route) | r08 |
-| pclk insertion from the pin | at most 350 ps | 291 to 324 ps (estimate, placed tree, M6 clock wires); 329 to 461 ps (estimate, global route, the kit's default clock wire) | r08 |
-| pclk skew | at most 80 ps | 34 ps (estimate, placed tree); 131 ps (estimate, global route) | r08 |
+| pclk insertion from the pin | at most 350 ps | 291 to 324 ps (estimate, placed tree, M6 clock wires); 329 to 461 ps (estimate on the global-route database, wires from placement at the kit's default clock wire values) | r08 |
+| pclk skew | at most 80 ps | 34 ps (estimate, placed tree); 131 ps (same estimate) | r08 |
 | Idle power ratio | at most 15% | 4.2% (estimate, global-route netlist) | r05 |
 | Static IR drop | at most 3% per rail | not measured (no extracted layout) | -- |
 | SLVT share | at most 35% | 22.2% | r08 |
 | Utilization at the floorplan | 50% | 50.5% (51.6% after global route) | r08 |
 | Core aspect | height 1.25 x width | 178.74 x 223.56 um | r08 |
 | Placed cells | about 50,000 (plan) | 96,055 after global route | r08 |
-| Detailed-route markers | none | 437 after ten passes, 435 of them Rect Only on the trunk's double-width rule; stopped, no routed database | r08 |
+| Detailed-route markers | none | 437 after eleven passes, 435 of them Rect Only on the trunk's double-width rule; stopped, no routed database | r08 |
 | Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation passes | r05 |
 | Coverage | 90% of lines and branches | 99.4% and 99.4% | r05 |
 | Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r04 |
@@ -61,16 +62,16 @@ column and the retry macros, on the staging read data, and settled once
 the router had dropped the non-default rule of one clock root net
 (clknet_0_clk_ba). The stage now runs 10 congestion iterations a round, so
 that this happens in minutes. Its detailed route fell from 27,163 markers
-after the first pass to 856 after the fourth and 437 after the tenth, 3.3
-hours on 10 threads. By the fifth pass every marker but nine was a Rect
-Only marker on the trunk and pad nets on M4 to M6, where the trunk's
-double-width rule meets its via stacks. The kit's width tables allow no
-double width on M4 to M7. The count then fell by about ten a pass, so the
-route was stopped after the tenth, and no routed database exists. The
-trunk rule now keeps the default width and doubles the spacing on M6 and
-M7 alone, and the global-route stage repairs slew, capacitance and fanout
-again after its timing repair, which had left 88 pins over the slew limit.
-The record is runs/r08_routed_layout.rst.
+after the first pass to 856 after the fourth and 437 after the eleventh,
+3.4 hours on 10 threads with pin access. From the fifth pass on, every
+marker but about ten was a Rect Only marker on the trunk and pad nets on
+M4 to M6, where the trunk's double-width rule meets its via stacks. The
+kit's width tables allow no double width on M4 to M7. The count then fell
+by about ten a pass, so the route was stopped there, and no routed
+database exists. The trunk rule now keeps the default width and doubles
+the spacing on M6 and M7 alone, and the global-route stage repairs slew,
+capacitance and fanout again after its timing repair, which had left 88
+pins over the slew limit. The record is runs/r08_routed_layout.rst.
 
 Run r09 judged one other macro arrangement at the global route: each
 direction's staging beside its reader. The corridor then settled in five
