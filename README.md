@@ -9,9 +9,9 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Globally routed layout, run r06](runs/r06_groute.png)
+![Globally routed layout, run r08](runs/r08_groute.png)
 
-Layout of run r06 after global route: port logic on the west, staging
+Layout of run r08 after global route: port logic on the west, staging
 macros on the midline, retry macros on the east edge (port A south, port B
 north).
 
