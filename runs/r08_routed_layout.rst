@@ -214,3 +214,25 @@ Not run
 No routed database, ECO, fill, extraction, GDS, full ``signoff run`` or
 own script on a final netlist exists from this run. Every timing, clock
 and slew figure above comes from placement or global-route parasitics.
+
+Tree and global route with the fixes
+====================================
+
+The same build folder then redid the tree and global route from run
+r08's placement at commit 92dafc8, whose inputs to synthesis and
+placement are unchanged (tree 146 s, tree repair 581 s, global route
+about 16 minutes):
+
+.. code-block:: text
+
+   setup WNS (ps, slow)         -1.9
+   setup TNS (ps, slow)         -4.3
+   hold WNS (ps, fast)          5.0
+   overflow (gcells)            0
+   clock nets without NDR       1
+     clknet_0_clk_ba
+   placed cells                 96097
+
+Three pins stay over the slew limit, all output port buffers (337.4 ps
+at worst against 320 ps). This database is where the next detailed route
+starts.
