@@ -15,15 +15,21 @@ if {![grt::have_routes]} {
 # Detailed route
 # ------------------------------------------------------------------
 
-# The router stops by itself once no violation is left, so the limit
-# binds only on a run that does not converge. It stays at the tool's
-# 64 because the raised marker costs of the late iterations are what
-# clear the last few violations.
+# The router stops by itself once no violation is left, and writes
+# nothing before it ends, so the pass limit decides whether a run ends
+# inside a working window with its database. Run r08's passes at ten
+# threads took: pin access 9 min, the three full passes 134 min, the
+# fourth 23 min and each later one 5 to 7 min. A limit of 10 (the log
+# numbers passes from 0) allows as many passes as r08 ran, about 3.6 h
+# at most, and leaves the window room for the ECO, fill, extraction and
+# sign-off. Markers left at the limit are routed again by the ECO
+# stage's incremental route and are listed by the DRC sign-off.
 set drc_report $build_dir/7_droute_drc.rpt
+set route_end_iter 10
 set route_args [list \
   -output_drc $drc_report \
-  -droute_end_iter 64 \
-  -drc_report_iter_step 10 \
+  -droute_end_iter $route_end_iter \
+  -drc_report_iter_step 5 \
   -verbose 1]
 
 detailed_route {*}$route_args
@@ -39,7 +45,9 @@ set antenna_count [check_antennas -report_file $build_dir/7_droute_antennas.txt]
 set antenna_rounds 0
 if {$antenna_count > 0} {
   repair_antennas -iterations 1
-  detailed_route {*}$route_args
+  # The diodes' nets are routed again on top of the kept wires; three
+  # passes bound that round, as the ECO stage's route is bounded.
+  detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
   set drc_count [drt::detailed_route_num_drvs]
   set antenna_count [check_antennas -report_file $build_dir/7_droute_antennas.txt]
   incr antenna_rounds
@@ -53,6 +61,7 @@ set report_file $build_dir/7_droute_report.txt
 set handle [open $report_file w]
 puts $handle "Detailed routing of vervet_flc"
 puts $handle ""
+puts $handle [format "%-28s %d" "pass limit"         $route_end_iter]
 puts $handle [format "%-28s %d" "DRC violations"     $drc_count]
 puts $handle [format "%-28s %d" "antenna violations" $antenna_count]
 puts $handle [format "%-28s %d" "antenna rounds"     $antenna_rounds]
