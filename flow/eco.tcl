@@ -113,12 +113,93 @@ set repair_needed [expr {$setup_wns < 0 || $hold_wns < $hold_margin_ps || $elect
 set changed_nets {}
 set route_result "not needed"
 
+# Markers that the detailed route left at its pass limit are taken up by
+# the route of this stage, with or without a repair.
+set droute_report $build_dir/7_droute_report.txt
+if {![file exists $droute_report]
+    || ![regexp -line {^DRC violations\s+(\d+)$} [read [open $droute_report]] -> droute_markers]} {
+  utl::error FLW 8 "no marker count in $droute_report"
+}
+
+# The incremental route is bounded like the detailed route: pin access
+# of the whole design (about 9 min in run r08) and a few passes over the
+# changed nets and the markers. Markers left after the bound are listed
+# by the DRC sign-off.
+set eco_end_iter 6
+set route_args [list \
+  -output_drc $build_dir/8_eco_drc.rpt \
+  -droute_end_iter $eco_end_iter \
+  -verbose 1]
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# A cell that is new or has another master since the detailed route.
+proc is_eco_cell {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::cells_before $name]
+                 || [lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]}]
+}
+
+# Legalizes the given cells with every other cell held in place, since
+# moving another cell would reopen its routed nets. pad_sites is the
+# padding on each side of the given cells.
+proc legalize_cells {insts pad_sites} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $insts && ![$inst isFixed]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -global -left $::detail_pad_sites -right $::detail_pad_sites
+  if {$pad_sites > 0} {
+    set_placement_padding -instances [lmap inst $insts {$inst getName}] -left $pad_sites -right $pad_sites
+  }
+  detailed_placement
+  foreach pair $held {
+    [lindex $pair 0] setPlacementStatus [lindex $pair 1]
+  }
+  check_placement -verbose
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Runs the bounded route and returns the instances that the router named
+# for a pin without an access point (DRT-1231); an empty list means the
+# route ended. Any other stop is an error of the stage.
+proc route_once {} {
+  set ::route_output ""
+  if {![catch {tee -quiet -variable ::route_output {detailed_route {*}$::route_args}} message]} {
+    return {}
+  }
+  set text "$::route_output\n$message"
+  set insts {}
+  foreach pattern {{No access point for (\S+)/[^/\s]+\.} {Pin (\S+)/[^/\s]+ does not have access point}} {
+    foreach {match name} [regexp -all -inline $pattern $text] {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL" && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+  }
+  if {[llength $insts] == 0} {
+    utl::error FLW 9 "detailed route of the ECO stopped: $message"
+  }
+  return $insts
+}
+
 if {$repair_needed} {
   set nets_before [net_signatures]
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-  }
 
   global_route -start_incremental
   unset_case_analysis [get_ports scan_mode]
@@ -127,75 +208,93 @@ if {$repair_needed} {
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $hold_margin_ps
 
-  # Only new and resized cells are legalized. Every other cell is held
-  # in place, because moving it would reopen its routed nets.
-  set held {}
+  # Only new and resized cells are legalized.
+  set eco_cells {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-        && ![$inst isFixed]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    if {[is_eco_cell $inst]} {
+      lappend eco_cells $inst
     }
   }
-  set_placement_padding -global -left $detail_pad_sites -right $detail_pad_sites
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus [lindex [dict get $cells_before [$inst getName]] 1]
-  }
-  check_placement -verbose
+  legalize_cells $eco_cells 0
 
   set nets_after [net_signatures]
   dict for {name pins} $nets_after {
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
       lappend changed_nets $name
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
     }
   }
+  destroy_wires $changed_nets
   global_route -end_incremental -congestion_report_file $build_dir/8_eco_congestion.rpt
+}
 
-  # ----------------------------------------------------------------
-  # Detailed route of the changed nets
-  # ----------------------------------------------------------------
+# ------------------------------------------------------------------
+# Detailed route of the changed nets and the markers
+# ------------------------------------------------------------------
 
-  set route_args [list \
-    -output_drc $build_dir/8_eco_drc.rpt \
-    -verbose 1]
-
-  # The router can stop on a pin without an access point (DRT-1231) on
-  # nets that the repair never touched. All signal wires are then
-  # removed and the nets routed again along the kept guides.
-  if {[llength $changed_nets] > 0} {
-    if {[catch {detailed_route {*}$route_args} message]} {
-      puts "Detailed route of the changed nets stopped: $message"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+# The router can stop on a pin without an access point (DRT-1231). The
+# usual cause is a new or resized cell placed where its pins have no
+# access: such a cell is legalized again with two free sites on each
+# side. A named cell that the repair did not touch keeps its place, and
+# only its nets lose their wires, as on a block where that cleared the
+# stop. The route then runs once more; a second stop ends the stage with
+# the cells named, so that no stop turns into a full route.
+set access_moves {}
+if {[llength $changed_nets] > 0 || $droute_markers > 0} {
+  set no_access [route_once]
+  if {[llength $no_access] > 0} {
+    set access_moves [lmap inst $no_access {$inst getName}]
+    puts "Pins without an access point on: [join $access_moves {, }]"
+    set new_cells {}
+    set touched {}
+    foreach inst $no_access {
+      if {[is_eco_cell $inst]} {
+        lappend new_cells $inst
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend touched [$net getName]
         }
       }
-      detailed_route {*}$route_args
-      set route_result "all nets rerouted"
-    } else {
-      set route_result "changed nets rerouted"
+    }
+    set nets_before [net_signatures]
+    global_route -start_incremental
+    if {[llength $new_cells] > 0} {
+      legalize_cells $new_cells 2
+    }
+    dict for {name pins} [net_signatures] {
+      if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        lappend touched $name
+      }
+    }
+    set touched [lsort -unique $touched]
+    destroy_wires $touched
+    global_route -end_incremental
+    set changed_nets [lsort -unique [concat $changed_nets $touched]]
+    set no_access [route_once]
+    if {[llength $no_access] > 0} {
+      utl::error FLW 11 "pins without an access point after a second route: [join [lmap inst $no_access {$inst getName}] {, }]"
     }
   }
+  set route_result [format "%d changed nets, %d markers" [llength $changed_nets] $droute_markers]
 
   set antenna_count [check_antennas -report_file $build_dir/8_eco_antennas.txt]
   set antenna_rounds 0
   if {$antenna_count > 0} {
     repair_antennas -iterations 1
-    detailed_route {*}$route_args
+    if {[llength [route_once]] > 0} {
+      utl::error FLW 12 "pins without an access point after the antenna repair"
+    }
     set antenna_count [check_antennas -report_file $build_dir/8_eco_antennas.txt]
     incr antenna_rounds
   }
   if {![design_is_routed -verbose]} {
     utl::error FLW 5 "the ECO left open nets"
   }
+}
+set eco_markers [expr {[llength $changed_nets] > 0 || $droute_markers > 0 ? [drt::detailed_route_num_drvs] : $droute_markers}]
 
+if {$repair_needed || $droute_markers > 0} {
   load_parasitics $build_dir/8_eco_after.spef
 }
 
@@ -219,6 +318,10 @@ puts $handle ""
 puts $handle [format "%-28s %s" "repair" [expr {$repair_needed ? "run" : "not needed"}]]
 puts $handle [format "%-28s %d" "changed nets" [llength $changed_nets]]
 puts $handle [format "%-28s %s" "routing" $route_result]
+puts $handle [format "%-28s %d" "markers before route" $droute_markers]
+puts $handle [format "%-28s %d" "markers after route"  $eco_markers]
+puts $handle [format "%-28s %d" "route pass limit"     $eco_end_iter]
+puts $handle [format "%-28s %s" "moved for pin access" [expr {[llength $access_moves] ? [join $access_moves {, }] : "none"}]]
 close $handle
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build_dir/8_eco_setup.txt
