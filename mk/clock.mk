@@ -82,3 +82,17 @@ clock-insertion-bad: | $(CLOCK_BAD_DIR)
 
 $(CLOCK_BAD_DIR):
 	@mkdir -p $@
+
+# ------------------------------------------------------------------
+# Routed clock wires by layer
+# ------------------------------------------------------------------
+
+# The trunk plan's layers as built: wire length of each clock net group
+# on each layer, read from the final DEF.
+CLOCK_DEF ?= $(BUILD_DIR)/9_final.def
+
+.PHONY: clock-layers
+clock-layers:
+	@mkdir -p $(CLOCK_DIR)
+	$(PYTHON) scripts/clock_layers.py $(CLOCK_DEF) > $(CLOCK_DIR)/clock_layers.txt
+	@cat $(CLOCK_DIR)/clock_layers.txt
