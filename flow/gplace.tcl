@@ -34,6 +34,47 @@ if {$routability_driven} {
 global_placement {*}$placement_args
 
 # ------------------------------------------------------------------
+# Port buffers beside their pins
+# ------------------------------------------------------------------
+
+# The placer leaves a port buffer anywhere on the line between its pin
+# and the far cell, and in run r08 289 tx_data output buffers sat 20 to
+# 150 um from their pins and drove that wire alone (337 ps of slew against
+# 320). Each port buffer is moved beside its pin, so that repair buffers
+# the wire behind it and detailed placement legalizes it.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set moved_port_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(input|output)\d+$|^input_scan_mode$} [$inst getName]]} {
+    continue
+  }
+  set pin_box ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set pin_box [lindex [$bpin getBoxes] 0]
+      }
+    }
+  }
+  if {$pin_box eq ""} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved_port_buffers
+}
+puts "Port buffers moved beside their pins: $moved_port_buffers"
+
+# ------------------------------------------------------------------
 # Gates
 # ------------------------------------------------------------------
 

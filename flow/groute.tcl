@@ -147,6 +147,10 @@ if {$antenna_count > 0} {
 # Report
 # ------------------------------------------------------------------
 
+# Cells named hold* are every hold buffer in the design, from the tree
+# stage's repair and from this one. Run r08's tree stage made 3,792 of
+# them (1.4% more area) while its RSZ-0032 line read 116, which is not a
+# count of cells, so the count is taken from the database.
 set block [ord::get_db_block]
 set counts [dict create cells 0 macros 0 hold_buffers 0]
 foreach inst [$block getInsts] {
@@ -176,7 +180,7 @@ foreach name $ndr_dropped {
   puts $handle [format "  %s" $name]
 }
 puts $handle [format "%-28s %d" "placed cells"         [dict get $counts cells]]
-puts $handle [format "%-28s %d" "hold buffers"         [dict get $counts hold_buffers]]
+puts $handle [format "%-28s %d" "hold buffers, all stages" [dict get $counts hold_buffers]]
 puts $handle [format "%-28s %d" "macros"               [dict get $counts macros]]
 close $handle
 
