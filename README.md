@@ -110,10 +110,18 @@ which costs power and changes no output. A bench check that counts the
 gated clock edges of each branch in the idle run caught both when it was
 run by hand against the two mutated copies, but the sign-off rules forbid
 a bench to reach inside the design, and the gate outputs are not ports, so
-the check is not in the bench and both stay listed. The third holds the
-even-half drop select's load enable at 1, which reading of the design
-suggests changes no output, although the tool's proof did not finish. It
-stays listed as unproven.
+the check is not in the bench and both stay listed. The third holds at 1
+the load enable of the even-half drop bit alone, in the port B egress
+unit (the other even-half registers keep their enable). The slot table
+sets a slot's drop bit on the same edge as its go bit, before the flit
+can start, and clears it only at release or reset, so reloading it on
+every beat reads the same value. A bench copy that ran the original and
+the mutant side by side over the 12 standard runs and a run with a
+corrected byte in the first flit after reset saw no output differ. An
+equivalence miter of the egress unit against the mutant, with that slot
+table behaviour assumed, proved 13 of 15 properties and left two open
+after 12 minutes. Neither bench copy nor miter is in the repository, and
+the mutant stays listed as unproven.
 
 ## RTL freeze
 
