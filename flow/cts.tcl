@@ -136,7 +136,12 @@ estimate_parasitics -placement
 # the net on the way down to the nearest leaf whose arrival, plus the
 # buffer, lands 15 ps before the flops of that clone, so that no leaf
 # carries the macros' pin load and the macros stay on the early side.
-set macro_buffer   [$db findMaster BUFx4_ASAP7_75t_SL]
+# A macro's two clock pins and their stubs load the buffer with about
+# 50 fF. On run r10's extracted layout a BUFx4 took 80 to 85 ps there
+# (143 ps of slew), and the staging macros came 50 ps after their flops,
+# at up to 381 ps. A BUFx16f, like the trunk's root buffer, takes 25 ps
+# at that load.
+set macro_buffer   [$db findMaster BUFx16f_ASAP7_75t_SL]
 set macro_delay_ps 25.0
 set macro_groups   {}
 foreach held $held_macro_pins {
