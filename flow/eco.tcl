@@ -179,7 +179,7 @@ proc destroy_wires {names} {
 # route ended. Any other stop is an error of the stage.
 proc route_once {} {
   set ::route_output ""
-  if {![catch {tee -quiet -variable ::route_output [list detailed_route {*}$::route_args]} message]} {
+  if {![catch {tee -variable ::route_output [list detailed_route {*}$::route_args]} message]} {
     return {}
   }
   set text "$::route_output\n$message"
