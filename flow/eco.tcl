@@ -109,7 +109,11 @@ proc net_signatures {} {
 # ------------------------------------------------------------------
 
 set electrical_before [sta::max_slew_violation_count]
-set repair_needed [expr {$setup_wns < 0 || $hold_wns < $hold_margin_ps || $electrical_before > 0}]
+# ECO_REPAIR=0 leaves the routed database as it is and only reports, so
+# that a sign-off run can judge the detailed route itself.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+set repair_needed [expr {$eco_repair
+                         && ($setup_wns < 0 || $hold_wns < $hold_margin_ps || $electrical_before > 0)}]
 set changed_nets {}
 set route_result "not needed"
 
@@ -239,7 +243,7 @@ if {$repair_needed} {
 # stop. The route then runs once more; a second stop ends the stage with
 # the cells named, so that no stop turns into a full route.
 set access_moves {}
-if {[llength $changed_nets] > 0 || $droute_markers > 0} {
+if {$eco_repair && ([llength $changed_nets] > 0 || $droute_markers > 0)} {
   set no_access [route_once]
   if {[llength $no_access] > 0} {
     set access_moves [lmap inst $no_access {$inst getName}]
@@ -292,9 +296,10 @@ if {[llength $changed_nets] > 0 || $droute_markers > 0} {
     utl::error FLW 5 "the ECO left open nets"
   }
 }
-set eco_markers [expr {[llength $changed_nets] > 0 || $droute_markers > 0 ? [drt::detailed_route_num_drvs] : $droute_markers}]
+set eco_markers [expr {$eco_repair && ([llength $changed_nets] > 0 || $droute_markers > 0)
+                       ? [drt::detailed_route_num_drvs] : $droute_markers}]
 
-if {$repair_needed || $droute_markers > 0} {
+if {$eco_repair && ($repair_needed || $droute_markers > 0)} {
   load_parasitics $build_dir/8_eco_after.spef
 }
 
@@ -315,7 +320,7 @@ foreach label {"setup WNS (ps)" "setup TNS (ps)" "hold WNS (ps)" "hold TNS (ps)"
 }
 puts $handle [format "%-28s %12d %12d" "slew violations (pins)" $electrical_before $electrical_after]
 puts $handle ""
-puts $handle [format "%-28s %s" "repair" [expr {$repair_needed ? "run" : "not needed"}]]
+puts $handle [format "%-28s %s" "repair" [expr {!$eco_repair ? "not run (ECO_REPAIR=0)" : $repair_needed ? "run" : "not needed"}]]
 puts $handle [format "%-28s %d" "changed nets" [llength $changed_nets]]
 puts $handle [format "%-28s %s" "routing" $route_result]
 puts $handle [format "%-28s %d" "markers before route" $droute_markers]

@@ -49,8 +49,13 @@ $(BUILD_DIR)/7_droute.odb: $(STAMP_DIR)/droute.sha
 
 ECO_INPUTS   := $(BUILD_DIR)/7_droute.odb constraints/func.sdc $(FLOW_COMMON) flow/eco.tcl
 
+# ECO_REPAIR=0 passes the routed database on unchanged, with the stage's
+# timing report only.
+ECO_REPAIR   ?= 1
+export ECO_REPAIR
+
 $(STAMP_DIR)/eco.sha: $(BUILD_DIR)/7_droute.odb FORCE
-	$(call content_stamp,$@,$(ECO_INPUTS),$(FLOW_HOME))
+	$(call content_stamp,$@,$(ECO_INPUTS),$(FLOW_HOME) ECO_REPAIR=$(ECO_REPAIR))
 
 $(BUILD_DIR)/8_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call run_stage,8_eco,$(OPENROAD) flow/eco.tcl,$@)
