@@ -6,7 +6,13 @@
 set flow_corners {slow fast}
 source flow/common.tcl
 
-set hold_margin_ps  5
+# Run r10's extraction of the routed layout read 37 ps less setup slack,
+# 17 ps less hold slack and 51 slew misses against this stage's 3, so
+# the repairs here keep that much in hand for the ECO stage, whose
+# incremental route is the weak step.
+set setup_margin_ps 35
+set hold_margin_ps  20
+set slew_margin_pct 20
 
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -99,7 +105,7 @@ estimate_parasitics -global_routing
 # As at placement, scan_mode is released from case analysis while the
 # nets are repaired, because the resizer skips nets under a case.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
@@ -114,14 +120,14 @@ estimate_parasitics -global_routing
 # With both corners loaded, setup is judged at the slow corner and hold
 # at the fast one, so the routed database starts without the fast-corner
 # hold misses (-36 ps on run r05) that a slow-only repair leaves.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Timing repair loads nets that were legal before. On run r08 it left 88
 # pins over the slew limit, most on the scan enable tree, and a second
 # electrical repair cleared all but one.
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
