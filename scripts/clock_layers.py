@@ -29,8 +29,57 @@ def group_of(name):
     return 'other'
 
 
+def via_layers(name):
+    """The two metal layers that a via joins, from names such as VIA34 or M5_M4_via."""
+    match = re.match(r'VIA(\d)(\d)', name) or re.match(r'M(\d+)_M(\d+)', name)
+    if not match:
+        return None
+    return f'M{match.group(1)}', f'M{match.group(2)}'
+
+
+def route_lengths(statement):
+    """(layer, length in DBU) of every wire of one net. A via moves the
+    path to its other layer, as DEF's routing syntax has it."""
+    segments = []
+    for part in re.split(r'\b(?:ROUTED|FIXED|COVER|NEW)\b', statement)[1:]:
+        tokens = re.findall(r'\(|\)|[^\s()]+', part)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        previous = None
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ('TAPER', 'VIRTUAL'):
+                index += 1
+                continue
+            if token in ('TAPERRULE', 'STYLE', 'MASK'):
+                index += 2
+                continue
+            if token == 'RECT':
+                index = tokens.index(')', index) + 1
+                continue
+            if token == '(':
+                close = tokens.index(')', index)
+                values = tokens[index + 1:close]
+                x = previous[0] if values[0] == '*' else int(values[0])
+                y = previous[1] if values[1] == '*' else int(values[1])
+                if previous is not None:
+                    segments.append((layer, abs(x - previous[0]) + abs(y - previous[1])))
+                previous = (x, y)
+                index = close + 1
+                continue
+            if token in (';', '+'):
+                break
+            pair = via_layers(token)
+            if pair:
+                layer = pair[1] if layer == pair[0] else pair[0]
+            index += 1
+    return segments
+
+
 def read_def(path):
-    """Yields (net name, use, [(layer, length in DBU)]) for every net with routes."""
+    """Yields (net name, use, [(layer, length in DBU)]) for every net of the NETS section."""
     text = open(path, errors='replace').read()
     units = re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text)
     if not units:
@@ -46,18 +95,7 @@ def read_def(path):
             continue
         name = statement.split()[1]
         use = re.search(r'\+\s*USE\s+(\w+)', statement)
-        segments = []
-        for routed in re.finditer(r'(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)((?:\s*\([^)]*\))+)', statement):
-            layer = routed.group(1)
-            points = re.findall(r'\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)', routed.group(2))
-            previous = None
-            for x_text, y_text in points:
-                x = previous[0] if x_text == '*' else int(x_text)
-                y = previous[1] if y_text == '*' else int(y_text)
-                if previous is not None:
-                    segments.append((layer, abs(x - previous[0]) + abs(y - previous[1])))
-                previous = (x, y)
-        nets.append((name, use.group(1) if use else 'SIGNAL', segments))
+        nets.append((name, use.group(1) if use else 'SIGNAL', route_lengths(statement)))
     return int(units.group(1)), nets
 
 
