@@ -52,18 +52,20 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ------------------------------------------------------------------
 
-set rcx_rules $platform_dir/rcx_patterns.rules
-
-proc load_parasitics {spef_file} {
-  if {[file exists $::rcx_rules]} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $spef_file
-    read_spef -corner slow $spef_file
-    read_spef -corner fast $spef_file
-  } else {
-    puts "No extraction rules in the kit, so parasitics are estimated from the global routes."
-    estimate_parasitics -global_routing
+# Extraction drops the detailed router's patches from the database in
+# memory, and run r10's final database lost every patch that way (corner
+# spacing, end-of-line and via enclosure errors at sign-off). Each
+# extraction therefore runs in a session of its own on a written
+# database, and this session only reads the SPEF.
+proc load_parasitics {odb_file spef_file} {
+  set env_vars [list EXTRACT_ODB=$odb_file EXTRACT_SPEF=$spef_file NUM_THREADS=$::num_threads]
+  if {[catch {exec env {*}$env_vars openroad -exit -no_splash -threads $::num_threads flow/extract.tcl \
+      >& $spef_file.log} message]} {
+    puts [exec tail -n 20 $spef_file.log]
+    utl::error FLW 13 "extraction of $odb_file failed, see $spef_file.log"
   }
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
 }
 
 proc timing_figures {} {
@@ -74,10 +76,7 @@ proc timing_figures {} {
     [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 }
 
-if {[file exists $rcx_rules]} {
-  define_process_corner -ext_model_index 0 X
-}
-load_parasitics $build_dir/8_eco_before.spef
+load_parasitics $build_dir/7_droute.odb $build_dir/8_eco_before.spef
 set before [timing_figures]
 lassign $before setup_wns setup_tns hold_wns hold_tns
 
@@ -300,7 +299,9 @@ set eco_markers [expr {$eco_repair && ([llength $changed_nets] > 0 || $droute_ma
                        ? [drt::detailed_route_num_drvs] : $droute_markers}]
 
 if {$eco_repair && ($repair_needed || $droute_markers > 0)} {
-  load_parasitics $build_dir/8_eco_after.spef
+  write_db $build_dir/8_eco_routed.odb
+  load_parasitics $build_dir/8_eco_routed.odb $build_dir/8_eco_after.spef
+  file delete $build_dir/8_eco_routed.odb
 }
 
 # ------------------------------------------------------------------

@@ -47,7 +47,7 @@ $(BUILD_DIR)/7_droute.odb: $(STAMP_DIR)/droute.sha
 # Post-route repair
 # ------------------------------------------------------------------
 
-ECO_INPUTS   := $(BUILD_DIR)/7_droute.odb constraints/func.sdc $(FLOW_COMMON) flow/eco.tcl
+ECO_INPUTS   := $(BUILD_DIR)/7_droute.odb constraints/func.sdc $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl
 
 # ECO_REPAIR=0 passes the routed database on unchanged, with the stage's
 # timing report only.
