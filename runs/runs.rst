@@ -23,6 +23,7 @@ r06    2026-12-21  0a45c7b..    det. route   +0.9        0           +5.2       
 r07    2026-12-21  e6a369f      clock tree   +0.3        0           +8.7 (f)   not set.  --     12,994       96,808
 r08    2026-12-21  06d9feb..    det. route   +1.2        0           +4.5 (f)   0         437    12,924       96,055
 r09    2026-12-21  06d9feb+     global rt.   -0.4        -0.0005     +4.8 (f)   0         --     12,899       95,817
+r10    2026-12-21  84a14d7..    sign-off     -39.1       -1.353      -19.2 (f)  0         0      12,931       96,097
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -44,3 +45,11 @@ Run r04 repeated r03's flow on a later commit whose changes lie
 in the bench and the documents, and gave the same placement to the cell,
 so the flow repeats exactly at 8 threads. Area is the standard-cell area without taps and macros, and
 cells are the placed standard cells without taps.
+
+Run r10 resumed run r08's build folder from its global route (commit
+92dafc8) and ran the detailed route at 84a14d7 and the rest at 3163122
+(its record names the files taken from later commits). Its timing is
+the sign-off command's on the extracted routed layout without ECO
+repair, hold at the fast corner; its DRC figure is the detailed router's
+final marker count, while the sign-off deck found the errors that its
+record lists.

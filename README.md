@@ -9,41 +9,44 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Globally routed layout, run r08](runs/r08_groute.png)
+![Routed layout, run r10](runs/r10_routed.png)
 
-Layout of run r08 after global route: port logic on the west, staging
-macros on the midline, retry macros on the east edge (port A south, port B
-north).
+Layout of run r10 after detailed routing: port logic on the west,
+staging macros on the midline, retry macros on the east edge (port A
+south, port B north).
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured
-so far and the run that made it. Run r08 (commit 06d9feb, a clean clone)
-ran its detailed route for eleven passes and was stopped there (see
-Status), so no routed database exists yet. No timing, drop, DRC or LVS
-figure below comes from an extracted layout, and the design is not signed
-off. Figures from placement or global-route parasitics are marked as
-estimates.
+The table gives each target of the specification with the figure
+measured so far and the run that made it. Run r10 (detailed route at
+commit 84a14d7, the rest at 3163122, resumed from run r08's build folder)
+is the first complete `make signoff` of a detailed-routed layout. Its
+layout figures come from the extracted routed database without ECO
+repair, because the ECO stage's route failed (see Status). The verdict
+was SIGNOFF FAIL, and the design is not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r04 |
-| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r04 |
-| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r04 |
-| pclk setup, slow corner | WNS at least 0 | +1.2 ps (estimate, global route) | r08 |
-| Hold, slow and fast corners | 10 ps uncertainty, slack at least 0 | +4.5 ps fast (estimate, global route) | r08 |
-| pclk insertion from the pin | at most 350 ps | 291 to 324 ps (estimate, placed tree, M6 clock wires); 329 to 461 ps (estimate on the global-route database, wires from placement at the kit's default clock wire values) | r08 |
-| pclk skew | at most 80 ps | 34 ps (estimate, placed tree); 131 ps (same estimate) | r08 |
+| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r10 |
+| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r10 |
+| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r10 |
+| pclk setup, slow corner | slack at least 0 | -39.1 ps, 123 endpoints (no ECO repair) | r10 |
+| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | -19.2 ps fast, 208 endpoints (no ECO repair) | r10 |
+| Hold, shift mode | slack at least 0 | -312 ps slow (cfg_clk into pclk registers on scan_clk) | r10 |
+| pclk insertion from the pin | at most 350 ps | 381.2 ps slow (flops 286 to 331 ps, staging macros late); 299.0 typical; 256.8 fast | r10 |
+| pclk skew | at most 80 ps | 95.0 ps slow; 73.3 typical; 65.2 fast | r10 |
+| Slew | at most 320 ps | 14 pins over at slow, 37 at fast (worst 340 ps) | r10 |
+| Static IR drop | at most 3% per rail | 7.21% VDD, 7.35% VSS (estimate, typical SRAM power) | r10 |
+| DRC and LVS | clean | detailed route 0 markers; deck errors from patches lost before fill, 9 shapes missing from the GDS | r10 |
 | Idle power ratio | at most 15% | 4.2% (estimate, global-route netlist) | r05 |
-| Static IR drop | at most 3% per rail | not measured (no extracted layout) | -- |
-| SLVT share | at most 35% | 22.2% | r08 |
-| Utilization at the floorplan | 50% | 50.5% (51.6% after global route) | r08 |
+| SLVT share | at most 35% | 22.2% | r10 |
+| Utilization at the floorplan | 50% | 50.5% | r08 |
 | Core aspect | height 1.25 x width | 178.74 x 223.56 um | r08 |
-| Placed cells | about 50,000 (plan) | 96,055 after global route | r08 |
-| Detailed-route markers | none | 437 after eleven passes, 435 of them Rect Only on the trunk's double-width rule; stopped, no routed database | r08 |
-| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation passes | r05 |
-| Coverage | 90% of lines and branches | 99.4% and 99.4% | r05 |
-| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r04 |
+| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r10 |
+| Placed cells | about 50,000 (plan) | 96,097 | r10 |
+| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | r10 |
+| Coverage | 90% of lines and branches | passes (3 of 3) | r10 |
+| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r10 |
 
 ## Status
 
@@ -52,26 +55,29 @@ modes' constraints and every flow stage from synthesis to GDS are in
 place, and `make signoff` runs the whole flow, builds the hand-off views,
 and runs the `signoff` command and the project's own scripts.
 
-Run r08 returned to the placement and global-route settings of run r06
-(density 0.62, no padding, reserves 0.50 to 0.15), which were already in
-the kit's range, and kept from run r07 only what adds no routing demand:
-fast-corner hold repair before routing, pin access in the detailed router
-alone, one antenna round and the detailed router held to M2 to M7. Its
-global route overflowed first in the corridor between the east staging
-column and the retry macros, on the staging read data, and settled once
-the router had dropped the non-default rule of one clock root net
-(clknet_0_clk_ba). The stage now runs 10 congestion iterations a round, so
-that this happens in minutes. Its detailed route fell from 27,163 markers
-after the first pass to 856 after the fourth and 437 after the eleventh,
-3.4 hours on 10 threads with pin access. From the fifth pass on, every
-marker but about ten was a Rect Only marker on the trunk and pad nets on
-M4 to M6, where the trunk's double-width rule meets its via stacks. The
-kit's width tables allow no double width on M4 to M7. The count then fell
-by about ten a pass, so the route was stopped there, and no routed
-database exists. The trunk rule now keeps the default width and doubles
-the spacing on M6 and M7 alone, and the global-route stage repairs slew,
-capacitance and fanout again after its timing repair, which had left 88
-pins over the slew limit. The record is runs/r08_routed_layout.rst.
+Run r10 routed run r08's global route in five passes to no marker (2.7 h
+on 10 threads), once the trunk's rule kept the default width. The ECO
+stage met setup and hold on the extracted layout, but its incremental
+route of the changed nets ended with connectivity breaks on thousands of
+nets, so the layout was signed off as routed, without repair
+(ECO_REPAIR=0). The `signoff` command passed 22 checks, among them
+bench, gatesim, equiv, rtl, crossings, clocks, sdc and power, and failed
+routing, DRC, LVS, IR, slack and electrical. The routing and DRC errors
+are the detailed router's patches, which the ECO stage's extraction had
+dropped from the database before it was written. Extraction now runs in
+a session of its own. The other causes, and what each fix is, are in
+runs/r10_routed_signoff.rst and signoff/pending.
+
+The next run (r11) carries the fixes found so far: port buffers beside
+their pins (run r08 had left 289 tx_data output buffers up to 150 um
+away, three of them over the slew limit; none were over at r11's first
+global route), macro clock buffers of BUFx16f instead of BUFx4 (the
+staging macros' clock pins were 50 ps late), and a global route that
+keeps setup, hold and slew margin for the ECO.
+
+Run r08 returned to the placement and global-route settings of run r06,
+and its detailed route was stopped after eleven passes on the Rect Only
+markers of the trunk's double-width rule (runs/r08_routed_layout.rst).
 
 Run r09 judged one other macro arrangement at the global route: each
 direction's staging beside its reader. The corridor then settled in five
@@ -82,11 +88,8 @@ their staging away from their pins, so it was not adopted
 The trunk runs to 20 gate copies, and its nets carry the clock signal type
 and a rule of double spacing at the default width on M6 and M7. The flow
 gives clock nets that drive no register the layer range M6 to M7, and run
-r08's global route put 3,767 um of the 3,780 um of trunk guides on those
-layers (run r06 had put the trunk on M4 and M5).
-
-On the clock-tree and global-route databases of earlier runs, `signoff`
-passed equiv, rtl, gatesim, size, crossings and structure.
+r10's routed trunk has 3,662 um of its 3,728 um on those layers
+(`make clock-layers` on the final DEF).
 
 Open items are listed in `signoff/pending`, with their figures. A
 standard flit with data in bytes 12 to 15 of slot 7 loses that slot (the
