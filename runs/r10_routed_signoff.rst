@@ -170,9 +170,25 @@ clock-insertion          fail      slow 381.2 ps, skew 95.0 ps; typical 299.0
 clock-insertion-bad      pass      planted delay chain reported
 =======================  ========  ============================================
 
-idle-power, slvt-share and utilization ran after the command and are
-listed in the closing lines of the run's output. The verdict of the
-command was::
+The scripts that ran after the command gave:
+
+=======================  ========  ============================================
+Script                   Result    Figure
+=======================  ========  ============================================
+idle-power               fail      did not run to a figure: the power session
+                                   stopped with ``Error: stoll`` while reading
+                                   the activity of the final netlist (1.2 GB
+                                   workload VCD); not yet diagnosed
+idle-power-bad           fail      stopped on the same error, so the planted
+                                   fault was not judged
+slvt-share               pass      22.2% SLVT of 96,097 cells (limit 35%)
+slvt-share-bad           pass      40.0% reported as a miss
+utilization              pass      50.48% at the floorplan; 51.56% final
+                                   (report only)
+utilization-bad          pass      52.58% reported as a miss
+=======================  ========  ============================================
+
+The verdict of the command was::
 
    SIGNOFF FAIL vervet_flc (not signed off): 22 passed; failed: routing,
    ir, drc, lvs, slack, electrical; not applicable: frozen, antenna,
@@ -262,3 +278,4 @@ Not run or not judged
   patches caused it as well is open.
 - The views were written from the unrepaired database and are not a
   hand-off.
+- The idle power ratio has no figure on the routed netlist (see above).

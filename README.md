@@ -38,9 +38,9 @@ was SIGNOFF FAIL, and the design is not signed off.
 | Slew | at most 320 ps | 14 pins over at slow, 37 at fast (worst 340 ps) | r10 |
 | Static IR drop | at most 3% per rail | 7.21% VDD, 7.35% VSS (estimate, typical SRAM power) | r10 |
 | DRC and LVS | clean | detailed route 0 markers; deck errors from patches lost before fill, 9 shapes missing from the GDS | r10 |
-| Idle power ratio | at most 15% | 4.2% (estimate, global-route netlist) | r05 |
+| Idle power ratio | at most 15% | 4.2% (estimate, global-route netlist); no figure on the routed netlist, the script stopped reading its activity | r05, r10 |
 | SLVT share | at most 35% | 22.2% | r10 |
-| Utilization at the floorplan | 50% | 50.5% | r08 |
+| Utilization at the floorplan | 50% | 50.48% (51.56% final) | r10 |
 | Core aspect | height 1.25 x width | 178.74 x 223.56 um | r08 |
 | Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r10 |
 | Placed cells | about 50,000 (plan) | 96,097 | r10 |
