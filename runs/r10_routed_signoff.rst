@@ -20,14 +20,16 @@ The clone was laid at 8b716c8, whose flow inputs equal 92dafc8's, and
 every stamp from synthesis to global route was recomputed and found
 equal before the route began. The stages ran from these commits:
 
-==================  ==========  ==============================================
-Stage               Commit      Note
-==================  ==========  ==============================================
-detailed route      84a14d7     pass limit 10
-ECO, first attempt  3119b1f     stopped, see below
-ECO, fill, views    3163122     ECO and route.mk from bdb710a, ECO_REPAIR=0
-sign-off            3163122     same working tree
-==================  ==========  ==============================================
+===================  ==========  =============================================
+Stage                Commit      Note
+===================  ==========  =============================================
+detailed route       84a14d7     pass limit 10
+ECO, first attempt   3119b1f     stopped before its route by a Tcl error (the
+                                 router command given to tee as a string)
+ECO, second attempt  3163122     route failed, see below
+ECO report, fill,    3163122     eco.tcl and route.mk from bdb710a,
+views, sign-off                  ECO_REPAIR=0
+===================  ==========  =============================================
 
 Pulling 3163122 into the folder's clone also brought the port-buffer
 change of f4daac5, so make restamped global placement and began it. It
