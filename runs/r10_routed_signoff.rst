@@ -27,8 +27,8 @@ detailed route       84a14d7     pass limit 10
 ECO, first attempt   3119b1f     stopped before its route by a Tcl error (the
                                  router command given to tee as a string)
 ECO, second attempt  3163122     route failed, see below
-ECO report, fill,    3163122     eco.tcl and route.mk from bdb710a,
-views, sign-off                  ECO_REPAIR=0
+ECO to sign-off      3163122     eco.tcl and route.mk from bdb710a,
+                                 ECO_REPAIR=0
 ===================  ==========  =============================================
 
 Pulling 3163122 into the folder's clone also brought the port-buffer
