@@ -2,9 +2,9 @@
 .. r10_routed_signoff.rst   First routed database and complete sign-off
 .. ------------------------------------------------------------------
 
-==================================================
+====================================================
 Run r10: first routed database and complete sign-off
-==================================================
+====================================================
 
 Run r10 took run r08's build folder on from its global route to a
 detailed-routed database, fill, extraction, GDS, views and the first
@@ -63,16 +63,16 @@ with double spacing on M6 and M7 removed the whole Rect Only class. The
 routed clock wires by layer (``make clock-layers`` on the final DEF)
 put 3,662 um of the trunk's 3,728 um on M6 and M7.
 
-=============  =====  ======  ======  ======  ======  =======  =======  =======
-Clock nets     Nets   M2      M3      M4      M5      M6       M7       Total
-=============  =====  ======  ======  ======  ======  =======  =======  =======
-root           3      6.7     6.8     1.6     0.2     10.9     7.1      33.3
-trunk          63     7.4     12.6    13.2    32.7    1,424.7  2,237.6  3,728.4
-pads           43     9.3     9.9     10.1    1.4     23.7     0.0      54.4
-gate outputs   20     5.3     10.6    3.0     10.9    102.7    6.1      138.7
-tree upper     54     19.8    47.3    201.1   437.6   1,794.6  1,459.6  3,960.0
-tree leaves    427    3,555.3 4,434.7 877.8   67.8    98.4     0.0      9,034.0
-=============  =====  ======  ======  ======  ======  =======  =======  =======
+============  ====  =======  =======  =====  =====  =======  =======  =======
+Clock nets    Nets  M2       M3       M4     M5     M6       M7       Total
+============  ====  =======  =======  =====  =====  =======  =======  =======
+root          3     6.7      6.8      1.6    0.2    10.9     7.1      33.3
+trunk         63    7.4      12.6     13.2   32.7   1,424.7  2,237.6  3,728.4
+pads          43    9.3      9.9      10.1   1.4    23.7     0.0      54.4
+gate outputs  20    5.3      10.6     3.0    10.9   102.7    6.1      138.7
+tree upper    54    19.8     47.3     201.1  437.6  1,794.6  1,459.6  3,960.0
+tree leaves   427   3,555.3  4,434.7  877.8  67.8   98.4     0.0      9,034.0
+============  ====  =======  =======  =====  =====  =======  =======  =======
 
 Lengths are in um.
 
