@@ -37,13 +37,21 @@ set_cell_padding $detail_pad_sites
 # them (0.60, 0.50, 0.30 on M2 to M4) together with a spread placement,
 # and its global route overflowed over the east staging column, where
 # the macros block M1 to M4 and every crossing wire takes M5 to M7.
+#
+# M6 and M7 keep 0.12. With 0.15 a rebuild of run r14's layout from the
+# same placement (one cell mirrored otherwise by the tree stage's
+# legalization) dropped the trunk rule of two clock nets and still ended
+# with 130 overflowing tracks, 93 of them on M7 and 22 on M6, which are
+# 14% and 22% used; the router itself suggested 0.12 (GRT-0704). The
+# detailed router needs little reserve on these layers, where the trunk
+# and the long crossing wires run.
 set layer_adjustments {
   M2 0.50
   M3 0.35
   M4 0.20
   M5 0.20
-  M6 0.15
-  M7 0.15
+  M6 0.12
+  M7 0.12
 }
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
