@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-read_db $build_dir/8_eco_2.odb
+read_db $build_dir/8_eco_vt.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_rules

@@ -6,7 +6,7 @@
 
 groute: $(BUILD_DIR)/6_groute.odb
 droute: $(BUILD_DIR)/7_droute.odb
-eco:    $(BUILD_DIR)/8_eco_2.odb
+eco:    $(BUILD_DIR)/8_eco_vt.odb
 finish: $(BUILD_DIR)/9_final.gds
 
 FINAL_VIEWS := $(addprefix $(BUILD_DIR)/9_final.,odb def v spef sdc gds)
@@ -101,13 +101,28 @@ $(STAMP_DIR)/eco_2.sha: $(BUILD_DIR)/8_eco.odb FORCE
 $(BUILD_DIR)/8_eco_2.odb: $(STAMP_DIR)/eco_2.sha
 	$(call eco_round,8_eco,8_eco_2,$(ECO_2_REPAIR))
 
+# Threshold-voltage swaps on the second round's routed database: no
+# wire changes, so the stage needs no route (see flow/eco_vt.tcl).
+ECO_VT_INPUTS := $(BUILD_DIR)/8_eco_2.odb constraints/func.sdc flow/settings.tcl flow/eco_vt.tcl flow/extract.tcl
+
+$(STAMP_DIR)/eco_vt.sha: $(BUILD_DIR)/8_eco_2.odb FORCE
+	$(call content_stamp,$@,$(ECO_VT_INPUTS),$(FLOW_HOME))
+
+# The swaps and the report run in sessions of their own.
+$(BUILD_DIR)/8_eco_vt.odb: $(STAMP_DIR)/eco_vt.sha
+	@rm -f $(BUILD_DIR)/8_eco_vt_swapped.odb $(BUILD_DIR)/8_eco_vt_swaps.tcl
+	$(call run_stage,8_eco_vt_swap,env VT_PHASE=swap $(OPENROAD) flow/eco_vt.tcl,$(BUILD_DIR)/8_eco_vt_swapped.odb)
+	$(call check_matched,8_eco_vt_swap,$(BUILD_DIR)/8_eco_vt_swapped.odb)
+	$(call run_stage,8_eco_vt,env VT_PHASE=report $(OPENROAD) flow/eco_vt.tcl,$@)
+	$(call check_matched,8_eco_vt,$@)
+
 # ------------------------------------------------------------------
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-FINISH_INPUTS := $(BUILD_DIR)/8_eco_2.odb constraints/func.sdc $(FLOW_COMMON) flow/finish.tcl
+FINISH_INPUTS := $(BUILD_DIR)/8_eco_vt.odb constraints/func.sdc $(FLOW_COMMON) flow/finish.tcl
 
-$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/8_eco_2.odb FORCE
+$(STAMP_DIR)/finish.sha: $(BUILD_DIR)/8_eco_vt.odb FORCE
 	$(call content_stamp,$@,$(FINISH_INPUTS),$(FLOW_HOME))
 
 $(FINAL_VIEWS) &: $(STAMP_DIR)/finish.sha

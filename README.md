@@ -186,7 +186,7 @@ needs a layout, so it is judged by `make signoff`, not by CI.
 | `make place` | repair and detailed placement and its report, `4_place.odb` |
 | `make cts` | scan chains, pclk trunk and gate copies, trees, padding, repair, `5_cts.odb` |
 | `make groute`, `make droute` | global route with repair, detailed route, `6_groute.odb`, `7_droute.odb` |
-| `make eco` | post-route repair at the slow and fast corners in two rounds, `8_eco.odb` and `8_eco_2.odb` |
+| `make eco` | post-route repair at the slow and fast corners in two rounds, `8_eco.odb` and `8_eco_2.odb`, then threshold-voltage swaps on the paths that still miss setup, `8_eco_vt.odb` |
 | `make finish` | fill, final database, netlist, SPEF, SDC and GDS, `9_final.*` |
 | `make views` | hand-off views in `build/vervet_flc/views`: GDS, netlist, SPEF, LEF abstract, Liberty model at each corner, SDC of each mode |
 | `make signoff` | everything above, then `signoff run` and every own script below |
