@@ -146,6 +146,44 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/9_final_electrical.txt
 report_cell_usage -file $build_dir/9_final_cells.json
 
+# The clock-gating checks of the regional gates and every copy. Their
+# enables start at the west-edge valids and meet a gate clock that
+# arrives early (specification, clock plan). This session times the slow
+# corner alone, as sign-off does. The ECO stage, with both corners in one
+# session, read the enable of u_gate_ba/u_icg_clone2 on run r14's final
+# database at -10.1 ps; this report read it at +29.9 ps on the same
+# database after the threshold-voltage stage, whose three swaps on that
+# path are worth about 14 ps in the ECO stage's own figures.
+set gate_enables {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      lappend gate_enables $pin
+    }
+  }
+}
+if {[llength $gate_enables] == 0} {
+  utl::error FLW 9 "no clock gate enable found"
+}
+set gating_handle [open $build_dir/9_final_gating.txt w]
+puts $gating_handle [format "%-32s %12s" "gate enable" "slack (ps)"]
+set gating_worst ""
+foreach pin $gate_enables {
+  set path_end [find_timing_paths -path_delay max -through $pin]
+  if {[llength $path_end] != 1} {
+    utl::error FLW 10 "no timed path through [get_full_name $pin]"
+  }
+  set slack [sta::time_sta_ui [$path_end slack]]
+  puts $gating_handle [format "%-32s %12.1f" [get_full_name $pin] $slack]
+  if {$gating_worst eq "" || $slack < [lindex $gating_worst 1]} {
+    set gating_worst [list [get_full_name $pin] $slack]
+  }
+}
+puts $gating_handle ""
+close $gating_handle
+report_checks -path_delay max -through [get_pins [lindex $gating_worst 0]] -fields {slew cap fanout} \
+  >> $build_dir/9_final_gating.txt
+
 set report_file $build_dir/9_final_report.txt
 set handle [open $report_file w]
 puts $handle "Final views of vervet_flc (slow corner, extracted)"
@@ -157,6 +195,8 @@ puts $handle [format "%-28s %.1f" "hold TNS (ps)"  [sta::time_sta_ui [sta::total
 puts $handle [format "%-28s %d" "slew violations"        [sta::max_slew_violation_count]]
 puts $handle [format "%-28s %d" "capacitance violations" [sta::max_capacitance_violation_count]]
 puts $handle [format "%-28s %d" "fanout violations"      [sta::max_fanout_violation_count]]
+puts $handle [format "%-28s %.1f  (%d gates, worst %s)" "clock-gating WNS (ps)" [lindex $gating_worst 1] \
+  [llength $gate_enables] [lindex $gating_worst 0]]
 puts $handle ""
 puts $handle [format "%-28s %d" "logic cells"   $logic_cells]
 foreach tag {SL L R} label {SLVT LVT RVT} {
