@@ -573,33 +573,36 @@ cfg_clk
   tool builds one tree from its root mux.
 
 The insertion budget from the pclk pin to any sink at the slow corner is
-split as follows. The figures are those of run r14's extracted routed
+split as follows. The figures are those of run r15's extracted routed
 layout (``make clock-insertion``), with trunk figures that include the
 pads.
 
 ======================================  ===========  ===========================
-Segment                                 Budget       Routed layout (run r14)
+Segment                                 Budget       Routed layout (run r15)
 ======================================  ===========  ===========================
-root mux and root buffer                25 ps        53.1 ps
-trunk to a gate                         140 ps       140.4 to 210.1 ps
-gate                                    45 ps        15.1 to 37.1 ps
-tree below the gate                     120 ps       12.8 to 116.0 ps
+root mux and root buffer                25 ps        55.4 ps
+trunk to a gate                         140 ps       127.2 to 207.7 ps
+gate                                    45 ps        15.0 to 38.4 ps
+tree below the gate                     120 ps       11.5 to 110.3 ps
 margin for derate and repair            20 ps
-total (target 350 ps, skew 80 ps)       350 ps       289.3 to 338.1 ps
+total (target 350 ps, skew 80 ps)       350 ps       279.3 to 329.4 ps
 ======================================  ===========  ===========================
 
 The root takes twice its budget, because the root buffer drives the
 first cells of all 20 trunk chains, and the trunks to the retry gates
 and to the far copies of the regional gates overrun theirs. Padding
 trades the short trees below the retry gates and the near copies for
-trunk delay, so the sinks stay within 48.8 ps of each other and 11.9 ps
-below the target at the slow corner. The typical corner reads 273.0 ps
-with 44.8 ps of skew, and the fast corner 242.5 ps with 48.8 ps. The
-latest sinks are the clock pins of staging macro ``u_stage_ab/u_macro_1``
-under the A-to-B gate. One trunk net (``clock_trunk_12_2_out``) was
-routed without its spacing rule in runs r13 and r14, whose global routes
-are the same, because the global router dropped the rule to relieve
-congestion; it lies within the figures above.
+trunk delay, so the sinks stay within 50.2 ps of each other and 20.6 ps
+below the target at the slow corner. The typical corner reads 261.2 ps
+with 39.2 ps of skew, and the fast corner 228.2 ps with 34.6 ps. The
+latest sinks are the clock pins of staging macro ``u_stage_ab/u_macro_3``
+under the A-to-B gate. The global router dropped the spacing rule of
+three trunk nets in run r15 to relieve congestion (one in runs r13 and
+r14). They feed ``u_gate_ab/u_icg`` (trunk 156.9 ps),
+``u_gate_ab/u_icg_clone3`` (147.9 ps) and ``u_gate_retry_a/u_icg``
+(207.7 ps), which lie within the spread of the branches that kept the
+rule (136.7 to 164.0 ps for the A-to-B copies, 205.3 ps for the other
+retry gate).
 
 The macros' clock pins may arrive up to 40 ps before their flops, within
 the skew target, because every macro input needs 50 ps of hold. Trunk,
@@ -1075,19 +1078,20 @@ measured it.
 =========================================  ===============================================  =====
 Exit criterion                             Evidence                                         Run
 =========================================  ===============================================  =====
-Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        r14
-                                           routed layout: 338.1 ps and 48.8 ps at the
-                                           slow corner, 273.0 and 44.8 typical, 242.5
-                                           and 48.8 fast, over 6,691 flops and 20 macro
+Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        r15
+                                           routed layout: 329.4 ps and 50.2 ps at the
+                                           slow corner, 261.2 and 39.2 typical, 228.2
+                                           and 34.6 fast, over 6,691 flops and 20 macro
                                            clock pins
-Every clock-gating check passes            not met: the ECO stage's report read -10.1 ps    r14
-                                           at the slow corner on the enable of
-                                           u_gate_ba/u_icg_clone2 from b_rx_valid; the
-                                           sign-off's worst setup at the typical and fast
-                                           corners is this check, at +129.6 and +198.0 ps
-Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   r14
+Every clock-gating check passes            sign-off's timing of the 18 gate enables:        r15
+                                           worst setup +23.3 ps at the slow corner
+                                           (u_gate_ab/u_icg from a_rx_valid), +162.4 ps
+                                           typical, +241.1 ps fast; worst hold +104.5 ps
+                                           fast; the final stage's own list reads
+                                           16.2 ps at the same gate
+Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   r15
                                            3.7% (limit 15%)
-Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      r14
+Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      r15
                                            13), 15 cycles B to A (limit 18), 1,000 beats
                                            per kcycle each way
 =========================================  ===============================================  =====

@@ -27,6 +27,7 @@ r10    2026-12-21  84a14d7..    sign-off     -39.1       -1.353      -19.2 (f)  
 r11    2026-12-21  8300e42      global rt.   +7.6        0           +5.5 (f)   0         --     --           96,351
 r13    2026-12-22  e516255..    sign-off     -51.6       -0.806      -3.9 (f)   0         0      12,986       96,520
 r14    2026-12-22  e0671f3..    sign-off     -9.8        -0.066      +5.0 (f)   0         0      13,062       97,549
+r15    2026-12-23  55059ec..    sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -72,3 +73,11 @@ ECO stage at a3221fe and f9256ce (its record names the commits). Its
 timing is the sign-off command's on the extracted layout after two ECO
 rounds, hold at the fast corner; its DRC figure is the sign-off deck's
 count of judged markers.
+
+Run r15 ran from a clean clone at 55059ec in a new build folder, brought
+forward to c9036c6 before its global route, to e034920 before its ECO
+stage and to 7c4f78d before sign-off (its record names the changes). Its
+timing is the sign-off command's on the extracted layout after two ECO
+rounds and the threshold-voltage stage, hold at the fast corner; its DRC
+figure is the sign-off deck's count of judged markers. Its ``make
+signoff`` gave SIGNOFF PASS.

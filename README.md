@@ -9,75 +9,82 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Routed layout, run r14](runs/r14_routed.png)
+![Routed layout, run r15](runs/r15_routed.png)
 
-Layout of run r14 after detailed routing and two ECO rounds: port logic
-on the west, staging macros on the midline, retry macros on the east
-edge (port A south, port B north).
+Layout of run r15 after detailed routing, two ECO rounds and the
+threshold-voltage stage: port logic on the west, staging macros on the
+midline, retry macros on the east edge (port A south, port B north).
 
 ## Targets and results
 
 The table gives each target of the specification with the figure
-measured so far and the run that made it. Run r14 (commit e0671f3, its
-ECO stage at a3221fe and f9256ce) ran from synthesis to a complete
-`make signoff`. Its layout figures come from the extracted routed
-database after the second ECO round. The verdict was SIGNOFF OPEN with
-setup at the slow corner the only miss, and the design is not signed
-off.
+measured and the run that made it. Run r15 (clean clone at 55059ec,
+brought forward to c9036c6, e034920 and 7c4f78d between stages, as its
+record says) ran from synthesis to a complete `make signoff`. Its layout
+figures come from the extracted routed database after the ECO stage.
+The verdict was SIGNOFF PASS, and every own script passed. Figures on
+paths that touch an SRAM rest on the typical-only SRAM views and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r14 |
-| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r14 |
-| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r14 |
-| pclk setup, slow corner | slack at least 0 | -9.8 ps, 18 of 14,746 endpoints, -65.7 ps in all | r14 |
-| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.0 ps fast | r14 |
-| Hold, shift mode | slack at least 0 | +5.0 ps fast, with the stream ports' hold kept | r14 |
-| pclk insertion from the pin | at most 350 ps | 338.1 ps slow; 273.0 typical; 242.5 fast | r14 |
-| pclk skew | at most 80 ps | 48.8 ps slow; 44.8 typical; 48.8 fast | r14 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | r14 |
-| Static IR drop | at most 3% per rail | 2.19% VDD, 2.04% VSS (estimate, typical SRAM power) | r14 |
-| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | r14 |
-| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | r14 |
-| SLVT share | at most 35% | 22.1% of 97,549 cells | r14 |
-| Utilization at the floorplan | 50% | 50.48% (51.89% final) | r14 |
-| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r14 |
-| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r14 |
-| Placed cells | about 50,000 (plan) | 97,549 | r14 |
-| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | r14 |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | r14 |
-| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r14 |
+| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r15 |
+| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r15 |
+| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r15 |
+| pclk setup, slow corner | slack at least 0 | +3.3 ps (typical +128.6, fast +177.9) | r15 |
+| Clock-gating checks, slow corner | slack at least 0 | +23.3 ps, worst of 18 gates (u_gate_ab/u_icg) | r15 |
+| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.0 ps fast | r15 |
+| Hold, shift mode | slack at least 0 | +5.0 ps fast, with the stream ports' hold kept | r15 |
+| pclk insertion from the pin | at most 350 ps | 329.4 ps slow; 261.2 typical; 228.2 fast | r15 |
+| pclk skew | at most 80 ps | 50.2 ps slow; 39.2 typical; 34.6 fast | r15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | r15 |
+| Static IR drop | at most 3% per rail | 2.19% VDD, 2.04% VSS (estimate, typical SRAM power) | r15 |
+| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | r15 |
+| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | r15 |
+| SLVT share | at most 35% | 22.1% of 97,146 cells | r15 |
+| Utilization at the floorplan | 50% | 50.48% (51.82% final) | r15 |
+| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r15 |
+| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r15 |
+| Placed cells | about 50,000 (plan) | 97,146 | r15 |
+| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | r15 |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | r15 |
+| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r15 |
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the models, both
-modes' constraints and every flow stage from synthesis to GDS are in
-place, and `make signoff` runs the whole flow, builds the hand-off views,
-and runs the `signoff` command and the project's own scripts.
+Run r15 is signed off: `make signoff` gave SIGNOFF PASS (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own script passed. Setup is met with +3.3 ps at
+the slow corner, hold with +5.0 ps at the fast corner in both modes,
+pclk insertion and skew at every sink and corner, the drop is 2.19% and
+2.04% against 3%, the deck finds no judged marker, LVS is clean, and
+the idle standard-cell power is 3.7% of full load on the routed
+netlist. The record is runs/r15_routed_signoff.rst.
 
-In run r14 every check of the command but slack passed, and so did every
-own script. The drop is 2.19% and 2.04% against 3%, pclk insertion and
-skew meet their targets at every corner, the deck finds no judged
-marker, LVS is clean, there is no slew, capacitance or fanout violation,
-hold is met in both modes at every corner, and the idle standard-cell
-power is 3.7% of full load on the routed netlist.
+Release 1.0 has not been recorded. It is one `make signoff` from a fresh
+clone with no commit between its parts, and it was started at 7c4f78d
+after run r15, whose clone was brought forward between stages. Run r15's
+hand-off views were built from its final database (its record lists
+them). `signoff run --release` is not run while `slot7_format` stays
+pending (below).
 
-Setup at the slow corner misses by 9.8 ps at 18 endpoints. The ECO
-repair had timed every net that it changed with wire load models, so
-its 1,239 hold buffers and their nets looked free: it met setup before
-its route and read -63.7 ps after it. It now loads the placement
-estimate under the extracted values and repairs with 15 ps of margin,
-which took the two rounds to -16.6 and -10.1 ps. Two causes remain. A
-cell that the repair resizes or swaps to another threshold voltage gives
-its nets the placement estimate, which reads far less delay than the
-extraction on long nets (the worst path spends 132 ps behind a BUFx10
-on 40 fF), and the repair does not see clock-gating checks, so the
-enable of gate copy `u_gate_ba/u_icg_clone2` from `b_rx_valid`, which
-now passes a hold buffer, stood at -10.1 ps in the ECO's own report.
-The next fixes are to keep the wires and extracted values of threshold
-voltage swaps, whose pin shapes do not change in this library, and to
-repair the gate enables on their own. The causes and figures are in
-runs/r14_routed_signoff.rst and signoff/pending.
+The last step to the pass was the ECO stage's new threshold-voltage
+swaps. The two repair rounds judge a resized cell's nets with the
+placement estimate, which reads far less delay than the extraction on
+long nets, so they left run r14 at -10.1 ps and run r15 at -21.7 ps,
+each with a repair report of about +15 ps. A cell and its twin of
+another threshold voltage in this library have the same pin shapes, so
+the last stage swaps the cells on each path that still misses to SLVT
+without touching a wire, and times the result on the exact extracted
+values: 62 swaps took r14's database to +4.0 ps, and 6 took r15's to
++3.3 ps, with hold kept at +5.0 ps.
+
+The global route has little in hand over the east staging column on M6
+and M7: run r15's first try, whose tree stage had mirrored one cell more
+than run r14's from the same database, overflowed there by one track in
+16 gcells, and settled once M6 and M7 kept 0.12 of their tracks instead
+of 0.15. A rebuild is not exact to the cell at 12 threads for that
+reason.
 
 Earlier runs chose the floorplan and the trunk. Run r09 judged each
 direction's staging beside its reader at the global route and was not
