@@ -131,6 +131,19 @@ only register and port endpoints, and it reported +15.2 ps while this
 check stood at about -10 ps, so the repair does not see clock-gating
 checks.
 
+That reading rests on the ECO stage's report session, which loads the
+slow and fast corners together. Sign-off's timing of this run, one
+corner a session, read the same enable at +2.7 ps at the slow corner
+(``timing/func/SS/sta.tsv`` of its build folder, read after run r15)::
+
+   slack  max  setup  0.002650  u_gate_ba/u_icg_clone2/ENA  b_rx_valid
+
+so the check was met at sign-off, and the repair's +15.2 ps stood
+12.5 ps above sign-off's figure, as on the data paths behind changed
+long nets. Whether the repair counts clock-gating checks was not read
+from its own reports; the statement above is not borne out by
+sign-off's figures.
+
 The second is port B's ``tx_data[188]`` at -9.8 ps, which the repair had
 reported met with 15 ps to spare. Its path still spends 132 ps in the
 stage behind a BUFx10 that drives 40 fF. A cell that the repair resizes
