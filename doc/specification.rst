@@ -573,20 +573,20 @@ cfg_clk
   tool builds one tree from its root mux.
 
 The insertion budget from the pclk pin to any sink at the slow corner is
-split as follows. The figures are those of run r15's extracted routed
-layout (``make clock-insertion``), with trunk figures that include the
-pads.
+split as follows. The figures are those of release 1.0's extracted
+routed layout (``make clock-insertion``, commit 7c4f78d), with trunk
+figures that include the pads.
 
-======================================  ===========  ===========================
-Segment                                 Budget       Routed layout (run r15)
-======================================  ===========  ===========================
+======================================  ===========  =============================
+Segment                                 Budget       Routed layout (release 1.0)
+======================================  ===========  =============================
 root mux and root buffer                25 ps        55.4 ps
 trunk to a gate                         140 ps       127.2 to 207.7 ps
 gate                                    45 ps        15.0 to 38.4 ps
 tree below the gate                     120 ps       11.5 to 110.3 ps
 margin for derate and repair            20 ps
 total (target 350 ps, skew 80 ps)       350 ps       279.3 to 329.4 ps
-======================================  ===========  ===========================
+======================================  ===========  =============================
 
 The root takes twice its budget, because the root buffer drives the
 first cells of all 20 trunk chains, and the trunks to the retry gates
@@ -597,8 +597,8 @@ below the target at the slow corner. The typical corner reads 261.2 ps
 with 39.2 ps of skew, and the fast corner 228.2 ps with 34.6 ps. The
 latest sinks are the clock pins of staging macro ``u_stage_ab/u_macro_3``
 under the A-to-B gate. The global router dropped the spacing rule of
-three trunk nets in run r15 to relieve congestion (one in runs r13 and
-r14). They feed ``u_gate_ab/u_icg`` (trunk 156.9 ps),
+three trunk nets in release 1.0, as in run r15, to relieve congestion
+(one in runs r13 and r14). They feed ``u_gate_ab/u_icg`` (trunk 156.9 ps),
 ``u_gate_ab/u_icg_clone3`` (147.9 ps) and ``u_gate_retry_a/u_icg``
 (207.7 ps), which lie within the spread of the branches that kept the
 rule (136.7 to 164.0 ps for the A-to-B copies, 205.3 ps for the other
@@ -1073,28 +1073,28 @@ Static IR drop                          at most 3% per rail
 
 The block is handed over when the exit criteria below hold on one clean
 rebuild. The table gives each with its evidence and the run that last
-measured it.
+measured it: release 1.0, one make from a fresh clone at commit 7c4f78d.
 
-=========================================  ===============================================  =====
+=========================================  ===============================================  ============
 Exit criterion                             Evidence                                         Run
-=========================================  ===============================================  =====
-Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        r15
+=========================================  ===============================================  ============
+Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        release 1.0
                                            routed layout: 329.4 ps and 50.2 ps at the
                                            slow corner, 261.2 and 39.2 typical, 228.2
                                            and 34.6 fast, over 6,691 flops and 20 macro
                                            clock pins
-Every clock-gating check passes            sign-off's timing of the 18 gate enables:        r15
+Every clock-gating check passes            sign-off's timing of the 18 gate enables:        release 1.0
                                            worst setup +23.3 ps at the slow corner
                                            (u_gate_ab/u_icg from a_rx_valid), +162.4 ps
                                            typical, +241.1 ps fast; worst hold +104.5 ps
                                            fast; the final stage's own list reads
                                            16.2 ps at the same gate
-Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   r15
+Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   release 1.0
                                            3.7% (limit 15%)
-Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      r15
+Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      release 1.0
                                            13), 15 cycles B to A (limit 18), 1,000 beats
                                            per kcycle each way
-=========================================  ===============================================  =====
+=========================================  ===============================================  ============
 
 13. Open items
 ==============

@@ -28,6 +28,7 @@ r11    2026-12-21  8300e42      global rt.   +7.6        0           +5.5 (f)   
 r13    2026-12-22  e516255..    sign-off     -51.6       -0.806      -3.9 (f)   0         0      12,986       96,520
 r14    2026-12-22  e0671f3..    sign-off     -9.8        -0.066      +5.0 (f)   0         0      13,062       97,549
 r15    2026-12-23  55059ec..    sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
+1.0    2026-12-23  7c4f78d      sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -81,3 +82,10 @@ timing is the sign-off command's on the extracted layout after two ECO
 rounds and the threshold-voltage stage, hold at the fast corner; its DRC
 figure is the sign-off deck's count of judged markers. Its ``make
 signoff`` gave SIGNOFF PASS.
+
+Release 1.0 (record release_1.0.rst) ran from a fresh clone at 7c4f78d
+in a new, empty build folder as one make with no commit between its two
+parts, which span two working windows: the second part resumed the same
+make in the same folder and restarted the detailed route. Its databases
+are byte for byte run r15's; its figures are taken as run r15's are.
+Its ``make signoff`` gave SIGNOFF PASS.

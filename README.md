@@ -9,18 +9,20 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Routed layout, run r15](runs/r15_routed.png)
+![Routed layout, release 1.0](runs/r15_routed.png)
 
-Layout of run r15 after detailed routing, two ECO rounds and the
-threshold-voltage stage: port logic on the west, staging macros on the
-midline, retry macros on the east edge (port A south, port B north).
+Layout of release 1.0 (commit 7c4f78d) after detailed routing, two ECO
+rounds and the threshold-voltage stage; its final database is byte for
+byte run r15's, and so is this picture. Port logic is on the west,
+staging macros on the midline, retry macros on the east edge (port A
+south, port B north).
 
 ## Targets and results
 
 The table gives each target of the specification with the figure
-measured and the run that made it. Run r15 (clean clone at 55059ec,
-brought forward to c9036c6, e034920 and 7c4f78d between stages, as its
-record says) ran from synthesis to a complete `make signoff`. Its layout
+measured and the run that made it. Release 1.0 is one make from a fresh
+clone at commit 7c4f78d, from synthesis to a complete `make signoff`
+with the hand-off views (record runs/release_1.0.rst). Its layout
 figures come from the extracted routed database after the ECO stage.
 The verdict was SIGNOFF PASS, and every own script passed. Figures on
 paths that touch an SRAM rest on the typical-only SRAM views and are
@@ -28,45 +30,52 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r15 |
-| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r15 |
-| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r15 |
-| pclk setup, slow corner | slack at least 0 | +3.3 ps (typical +128.6, fast +177.9) | r15 |
-| Clock-gating checks, slow corner | slack at least 0 | +23.3 ps, worst of 18 gates (u_gate_ab/u_icg) | r15 |
-| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.0 ps fast | r15 |
-| Hold, shift mode | slack at least 0 | +5.0 ps fast, with the stream ports' hold kept | r15 |
-| pclk insertion from the pin | at most 350 ps | 329.4 ps slow; 261.2 typical; 228.2 fast | r15 |
-| pclk skew | at most 80 ps | 50.2 ps slow; 39.2 typical; 34.6 fast | r15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | r15 |
-| Static IR drop | at most 3% per rail | 2.19% VDD, 2.04% VSS (estimate, typical SRAM power) | r15 |
-| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | r15 |
-| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | r15 |
-| SLVT share | at most 35% | 22.1% of 97,146 cells | r15 |
-| Utilization at the floorplan | 50% | 50.48% (51.82% final) | r15 |
-| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r15 |
-| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r15 |
-| Placed cells | about 50,000 (plan) | 97,146 | r15 |
-| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | r15 |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | r15 |
-| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r15 |
+| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, release 1.0 (7c4f78d) |
+| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, release 1.0 (7c4f78d) |
+| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, release 1.0 (7c4f78d) |
+| pclk setup, slow corner | slack at least 0 | +3.3 ps (typical +128.6, fast +177.9) | release 1.0 (7c4f78d) |
+| Clock-gating checks, slow corner | slack at least 0 | +23.3 ps, worst of 18 gates (u_gate_ab/u_icg) | release 1.0 (7c4f78d) |
+| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.0 ps fast | release 1.0 (7c4f78d) |
+| Hold, shift mode | slack at least 0 | +5.0 ps fast, with the stream ports' hold kept | release 1.0 (7c4f78d) |
+| pclk insertion from the pin | at most 350 ps | 329.4 ps slow; 261.2 typical; 228.2 fast | release 1.0 (7c4f78d) |
+| pclk skew | at most 80 ps | 50.2 ps slow; 39.2 typical; 34.6 fast | release 1.0 (7c4f78d) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | release 1.0 (7c4f78d) |
+| Static IR drop | at most 3% per rail | 2.19% VDD, 2.04% VSS (estimate, typical SRAM power) | release 1.0 (7c4f78d) |
+| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | release 1.0 (7c4f78d) |
+| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | release 1.0 (7c4f78d) |
+| SLVT share | at most 35% | 22.1% of 97,146 cells | release 1.0 (7c4f78d) |
+| Utilization at the floorplan | 50% | 50.48% (51.82% final) | release 1.0 (7c4f78d) |
+| Core aspect | height 1.25 x width | 178.74 x 223.56 um | release 1.0 (7c4f78d) |
+| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | release 1.0 (7c4f78d) |
+| Placed cells | about 50,000 (plan) | 97,146 | release 1.0 (7c4f78d) |
+| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | release 1.0 (7c4f78d) |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | release 1.0 (7c4f78d) |
+| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | release 1.0 (7c4f78d) |
 
 ## Status
 
-Run r15 is signed off: `make signoff` gave SIGNOFF PASS (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own script passed. Setup is met with +3.3 ps at
-the slow corner, hold with +5.0 ps at the fast corner in both modes,
-pclk insertion and skew at every sink and corner, the drop is 2.19% and
-2.04% against 3%, the deck finds no judged marker, LVS is clean, and
-the idle standard-cell power is 3.7% of full load on the routed
-netlist. The record is runs/r15_routed_signoff.rst.
+Release 1.0, commit 7c4f78d, is signed off: one make from a fresh clone
+in a new build folder (`make droute`, then `make signoff`, so that each
+part has its thread count) gave SIGNOFF PASS (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable), and
+every own script passed. Setup is met with +3.3 ps at the slow corner,
+hold with +5.0 ps at the fast corner in both modes, pclk insertion and
+skew at every sink and corner, the drop is 2.19% and 2.04% against 3%,
+the deck finds no judged marker, LVS is clean, and the idle
+standard-cell power is 3.7% of full load on the routed netlist. The
+release's make spanned two working windows: the second part resumed the
+same make in the same build folder with no committed input changed, and
+restarted the detailed route. Its hand-off views (GDS, LEF abstract,
+Liberty at the slow, typical and fast corners from the extracted
+parasitics, netlist, SPEF and the SDC of each mode) were written from
+the final database by `make views` and are listed in its record,
+runs/release_1.0.rst. Every database of the release is byte for byte
+that of run r15 (runs/r15_routed_signoff.rst), which ran the same inputs
+from a clone brought forward between stages; the GDS differs only in
+its date records.
 
-Release 1.0 has not been recorded. It is one `make signoff` from a fresh
-clone with no commit between its parts, and it was started at 7c4f78d
-after run r15, whose clone was brought forward between stages. Run r15's
-hand-off views were built from its final database (its record lists
-them). `signoff run --release` is not run while `slot7_format` stays
-pending (below).
+`signoff run --release` is not run while `slot7_format` stays pending
+(below): release 1.0 carries that listed miss.
 
 The last step to the pass was the ECO stage's new threshold-voltage
 swaps. The two repair rounds judge a resized cell's nets with the
@@ -83,8 +92,9 @@ The global route has little in hand over the east staging column on M6
 and M7: run r15's first try, whose tree stage had mirrored one cell more
 than run r14's from the same database, overflowed there by one track in
 16 gcells, and settled once M6 and M7 kept 0.12 of their tracks instead
-of 0.15. A rebuild is not exact to the cell at 12 threads for that
-reason.
+of 0.15. A rebuild at 12 threads is not always exact to the cell:
+release 1.0 matched run r15 byte for byte, but run r15's tree stage
+differed from run r14's by that one cell.
 
 Earlier runs chose the floorplan and the trunk. Run r09 judged each
 direction's staging beside its reader at the global route and was not
