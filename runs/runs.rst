@@ -30,6 +30,7 @@ r14    2026-12-22  e0671f3..    sign-off     -9.8        -0.066      +5.0 (f)   
 r15    2026-12-23  55059ec..    sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 1.0    2026-12-23  7c4f78d      sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 r16    2026-12-23  48ed347      global rt.   +7.4        0           +10.0 (f)  0         --     --           96,232
+1.0.1  2026-12-23  1aed6f7      sign-off     +9.8        0           +3.0 (f)   0         0      13,045       97,387
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -100,3 +101,11 @@ record names every build and experiment). From run r16 on, each record
 names the versions of OpenROAD, Yosys, KLayout and the sign-off command
 that made it; the records before it do not, and those versions were not
 kept.
+
+Release 1.0.1 (record release_1.0.1.rst) ran from a fresh clone at
+1aed6f7 in a new, empty build folder as one make with no commit between
+its two parts, in one working window, on a machine that had replaced the
+one of run r16. Its timing is the sign-off command's on the extracted
+layout after two ECO rounds and the threshold-voltage stage, hold at the
+fast corner; its DRC figure is the sign-off deck's count of judged
+markers. Its ``make signoff`` gave SIGNOFF PASS.

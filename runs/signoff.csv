@@ -7,16 +7,16 @@ vervet_flc,bench_idle_begin_ns,644
 vervet_flc,bench_idle_end_ns,3644
 vervet_flc,bench_workload_begin_ns,48
 vervet_flc,bench_workload_end_ns,3323
-vervet_flc,cell_area_um2,13033.3
+vervet_flc,cell_area_um2,13044.7
 vervet_flc,core_area_um2,39959.1
 vervet_flc,die_area_um2,40832.7
 vervet_flc,excepted_endpoints,6432
 vervet_flc,exceptions,13
-vervet_flc,hold_slack_ns,0.00503
+vervet_flc,hold_slack_ns,0.003026
 vervet_flc,max_delays_ns,1
 vervet_flc,period_ns,1
-vervet_flc,power_mw,188.535
-vervet_flc,setup_slack_ns,0.00329
+vervet_flc,power_mw,188.481
+vervet_flc,setup_slack_ns,0.009778
 vervet_flc,synth_cells,91556
 vervet_flc,timed_endpoints,30627
-vervet_flc,wire_length_um,955599
+vervet_flc,wire_length_um,952301
