@@ -573,36 +573,37 @@ cfg_clk
   tool builds one tree from its root mux.
 
 The insertion budget from the pclk pin to any sink at the slow corner is
-split as follows. The figures are those of release 1.0's extracted
-routed layout (``make clock-insertion``, commit 7c4f78d), with trunk
+split as follows. The figures are those of release 1.0.1's extracted
+routed layout (``make clock-insertion``, commit 1aed6f7), with trunk
 figures that include the pads.
 
 ======================================  ===========  =============================
-Segment                                 Budget       Routed layout (release 1.0)
+Segment                                 Budget       Routed layout (release 1.0.1)
 ======================================  ===========  =============================
-root mux and root buffer                25 ps        55.4 ps
-trunk to a gate                         140 ps       127.2 to 207.7 ps
+root mux and root buffer                25 ps        52.9 ps
+trunk to a gate                         140 ps       138.7 to 211.2 ps
 gate                                    45 ps        15.0 to 38.4 ps
-tree below the gate                     120 ps       11.5 to 110.3 ps
+tree below the gate                     120 ps       10.9 to 115.0 ps
 margin for derate and repair            20 ps
-total (target 350 ps, skew 80 ps)       350 ps       279.3 to 329.4 ps
+total (target 350 ps, skew 80 ps)       350 ps       290.2 to 339.8 ps
 ======================================  ===========  =============================
 
 The root takes twice its budget, because the root buffer drives the
 first cells of all 20 trunk chains, and the trunks to the retry gates
 and to the far copies of the regional gates overrun theirs. Padding
 trades the short trees below the retry gates and the near copies for
-trunk delay, so the sinks stay within 50.2 ps of each other and 20.6 ps
-below the target at the slow corner. The typical corner reads 261.2 ps
-with 39.2 ps of skew, and the fast corner 228.2 ps with 34.6 ps. The
-latest sinks are the clock pins of staging macro ``u_stage_ab/u_macro_3``
+trunk delay, so the sinks stay within 49.6 ps of each other and 10.2 ps
+below the target at the slow corner. The typical corner reads 272.1 ps
+with 43.9 ps of skew, and the fast corner 238.3 ps with 44.0 ps. The
+latest sinks are the clock pins of staging macro ``u_stage_ab/u_macro_1``
 under the A-to-B gate. The global router dropped the spacing rule of
-three trunk nets in release 1.0, as in run r15, to relieve congestion
-(one in runs r13 and r14). They feed ``u_gate_ab/u_icg`` (trunk 156.9 ps),
-``u_gate_ab/u_icg_clone3`` (147.9 ps) and ``u_gate_retry_a/u_icg``
-(207.7 ps), which lie within the spread of the branches that kept the
-rule (136.7 to 164.0 ps for the A-to-B copies, 205.3 ps for the other
-retry gate).
+one trunk net in release 1.0.1 (three in release 1.0, as in run r15, and
+one in runs r13 and r14) to relieve congestion: ``clock_trunk_19_4_out``,
+the last hop to ``u_gate_ab/u_icg_clone7``. On the routed layout it
+carries 6.8 fF over a 35.9 um span, half of it coupling, about 2 fF more
+than the trunk nets that kept the rule carry at that span, and its
+gate's trunk delay (154.7 ps) lies within the spread of the A-to-B
+copies that kept the rule (138.7 to 183.7 ps).
 
 The macros' clock pins may arrive up to 40 ps before their flops, within
 the skew target, because every macro input needs 50 ps of hold. Trunk,
@@ -1073,28 +1074,28 @@ Static IR drop                          at most 3% per rail
 
 The block is handed over when the exit criteria below hold on one clean
 rebuild. The table gives each with its evidence and the run that last
-measured it: release 1.0, one make from a fresh clone at commit 7c4f78d.
+measured it: release 1.0.1, one make from a fresh clone at commit 1aed6f7.
 
-=========================================  ===============================================  ============
+=========================================  ===============================================  ==============
 Exit criterion                             Evidence                                         Run
-=========================================  ===============================================  ============
-Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        release 1.0
-                                           routed layout: 329.4 ps and 50.2 ps at the
-                                           slow corner, 261.2 and 39.2 typical, 228.2
-                                           and 34.6 fast, over 6,691 flops and 20 macro
+=========================================  ===============================================  ==============
+Every pclk sink meets insertion and skew   ``make clock-insertion`` on the extracted        release 1.0.1
+                                           routed layout: 339.8 ps and 49.6 ps at the
+                                           slow corner, 272.1 and 43.9 typical, 238.3
+                                           and 44.0 fast, over 6,691 flops and 20 macro
                                            clock pins
-Every clock-gating check passes            sign-off's timing of the 18 gate enables:        release 1.0
-                                           worst setup +23.3 ps at the slow corner
-                                           (u_gate_ab/u_icg from a_rx_valid), +162.4 ps
-                                           typical, +241.1 ps fast; worst hold +104.5 ps
-                                           fast; the final stage's own list reads
-                                           16.2 ps at the same gate
-Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   release 1.0
+Every clock-gating check passes            sign-off's timing of the 18 gate enables:        release 1.0.1
+                                           worst setup +31.1 ps at the slow corner
+                                           (u_gate_ba/u_icg_clone5 from b_rx_valid),
+                                           +168.8 ps typical, +241.0 ps fast; worst hold
+                                           +116.1 ps fast; the final stage's own list
+                                           reads 16.1 ps at the same gate
+Idle power ratio on the routed netlist     ``make idle-power`` with extracted parasitics:   release 1.0.1
                                            3.7% (limit 15%)
-Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      release 1.0
+Both latency bounds at full rate           bench ``workload``: 12 cycles A to B (limit      release 1.0.1
                                            13), 15 cycles B to A (limit 18), 1,000 beats
                                            per kcycle each way
-=========================================  ===============================================  ============
+=========================================  ===============================================  ==============
 
 13. Open items
 ==============

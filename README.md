@@ -9,84 +9,99 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Routed layout, release 1.0](runs/r15_routed.png)
+![Routed layout, release 1.0.1](runs/release_1.0.1_routed.png)
 
-Layout of release 1.0 (commit 7c4f78d) after detailed routing, two ECO
-rounds and the threshold-voltage stage; its final database is byte for
-byte run r15's, and so is this picture. Port logic is on the west,
-staging macros on the midline, retry macros on the east edge (port A
-south, port B north).
+Layout of release 1.0.1 (commit 1aed6f7) after detailed routing, two ECO
+rounds and the threshold-voltage stage, rendered from its final database
+(`make layout-png`). Port logic is on the west, staging macros on the
+midline, retry macros on the east edge (port A south, port B north).
 
 ## Targets and results
 
 The table gives each target of the specification with the figure
-measured and the run that made it. Release 1.0 is one make from a fresh
-clone at commit 7c4f78d, from synthesis to a complete `make signoff`
-with the hand-off views (record runs/release_1.0.rst). Its layout
+measured and the run that made it. Release 1.0.1 is one make from a fresh
+clone at commit 1aed6f7, from synthesis to a complete `make signoff`
+with the hand-off views (record runs/release_1.0.1.rst). Its layout
 figures come from the extracted routed database after the ECO stage.
 The verdict was SIGNOFF PASS, and every own script passed. Figures on
 paths that touch an SRAM rest on the typical-only SRAM views and are
-estimates.
+estimates, and so are the drop and the power, which rest on the SRAM
+power that their Liberty states.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, release 1.0 (7c4f78d) |
-| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, release 1.0 (7c4f78d) |
-| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, release 1.0 (7c4f78d) |
-| pclk setup, slow corner | slack at least 0 | +3.3 ps (typical +128.6, fast +177.9) | release 1.0 (7c4f78d) |
-| Clock-gating checks, slow corner | slack at least 0 | +23.3 ps, worst of 18 gates (u_gate_ab/u_icg) | release 1.0 (7c4f78d) |
-| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.0 ps fast | release 1.0 (7c4f78d) |
-| Hold, shift mode | slack at least 0 | +5.0 ps fast, with the stream ports' hold kept | release 1.0 (7c4f78d) |
-| pclk insertion from the pin | at most 350 ps | 329.4 ps slow; 261.2 typical; 228.2 fast | release 1.0 (7c4f78d) |
-| pclk skew | at most 80 ps | 50.2 ps slow; 39.2 typical; 34.6 fast | release 1.0 (7c4f78d) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | release 1.0 (7c4f78d) |
-| Static IR drop | at most 3% per rail | 2.19% VDD, 2.04% VSS (estimate, typical SRAM power) | release 1.0 (7c4f78d) |
-| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | release 1.0 (7c4f78d) |
-| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | release 1.0 (7c4f78d) |
-| SLVT share | at most 35% | 22.1% of 97,146 cells | release 1.0 (7c4f78d) |
-| Utilization at the floorplan | 50% | 50.48% (51.82% final) | release 1.0 (7c4f78d) |
-| Core aspect | height 1.25 x width | 178.74 x 223.56 um | release 1.0 (7c4f78d) |
-| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | release 1.0 (7c4f78d) |
-| Placed cells | about 50,000 (plan) | 97,146 | release 1.0 (7c4f78d) |
-| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | release 1.0 (7c4f78d) |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | release 1.0 (7c4f78d) |
-| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | release 1.0 (7c4f78d) |
+| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, release 1.0.1 (1aed6f7) |
+| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, release 1.0.1 (1aed6f7) |
+| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, release 1.0.1 (1aed6f7) |
+| pclk setup, slow corner | slack at least 0 | +9.8 ps (typical +147.7, fast +202.1) | release 1.0.1 (1aed6f7) |
+| Clock-gating checks, slow corner | slack at least 0 | +31.1 ps, worst of 18 gates (u_gate_ba/u_icg_clone5) | release 1.0.1 (1aed6f7) |
+| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +3.0 ps fast | release 1.0.1 (1aed6f7) |
+| Hold, shift mode | slack at least 0 | +3.0 ps fast, with the stream ports' hold kept | release 1.0.1 (1aed6f7) |
+| pclk insertion from the pin | at most 350 ps | 339.8 ps slow; 272.1 typical; 238.3 fast | release 1.0.1 (1aed6f7) |
+| pclk skew | at most 80 ps | 49.6 ps slow; 43.9 typical; 44.0 fast | release 1.0.1 (1aed6f7) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | release 1.0.1 (1aed6f7) |
+| Static IR drop | at most 3% per rail | 2.73% VDD, 2.92% VSS, both at staging macros (estimate, typical SRAM power) | release 1.0.1 (1aed6f7) |
+| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | release 1.0.1 (1aed6f7) |
+| Idle power ratio | at most 15% | 3.7% on the routed netlist with its parasitics | release 1.0.1 (1aed6f7) |
+| SLVT share | at most 35% | 22.0% of 97,387 cells | release 1.0.1 (1aed6f7) |
+| Utilization at the floorplan | 50% | 50.48% (51.85% final) | release 1.0.1 (1aed6f7) |
+| Core aspect | height 1.25 x width | 178.74 x 223.56 um | release 1.0.1 (1aed6f7) |
+| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | release 1.0.1 (1aed6f7) |
+| Placed cells | about 50,000 (plan) | 97,387 | release 1.0.1 (1aed6f7) |
+| Scan chains | 16, none across a domain | 15 x 445 to 446 pclk flops, 86 cfg_clk flops; shift simulation on the final netlist passes | release 1.0.1 (1aed6f7) |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.4% branches | release 1.0.1 (1aed6f7) |
+| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | release 1.0.1 (1aed6f7) |
 
 ## Status
 
-Release 1.0, commit 7c4f78d, is signed off: one make from a fresh clone
-in a new build folder (`make droute`, then `make signoff`, so that each
-part has its thread count) gave SIGNOFF PASS (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable), and
-every own script passed. Setup is met with +3.3 ps at the slow corner,
-hold with +5.0 ps at the fast corner in both modes, pclk insertion and
-skew at every sink and corner, the drop is 2.19% and 2.04% against 3%,
+Release 1.0.1, commit 1aed6f7, is signed off: one make from a fresh
+clone in a new build folder (`make droute`, then `make signoff`, so that
+each part has its thread count), in one working window, gave SIGNOFF
+PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
+record not applicable), and every own script passed. Setup is met with
++9.8 ps at the slow corner, hold with +3.0 ps at the fast corner in both
+modes, pclk insertion and skew at every sink and corner (339.8 ps and
+49.6 ps at the slow corner), the drop is 2.73% and 2.92% against 3%,
 the deck finds no judged marker, LVS is clean, and the idle
-standard-cell power is 3.7% of full load on the routed netlist. The
-release's make spanned two working windows: the second part resumed the
-same make in the same build folder with no committed input changed, and
-restarted the detailed route. Its hand-off views (GDS, LEF abstract,
-Liberty at the slow, typical and fast corners from the extracted
-parasitics, netlist, SPEF and the SDC of each mode) were written from
-the final database by `make views` and are listed in its record,
-runs/release_1.0.rst. Every database of the release is byte for byte
-that of run r15 (runs/r15_routed_signoff.rst), which ran the same inputs
-from a clone brought forward between stages; the GDS differs only in
-its date records.
+standard-cell power is 3.7% of full load on the routed netlist. Its
+hand-off views (GDS, LEF abstract, Liberty at the slow, typical and fast
+corners from the extracted parasitics, netlist, SPEF and the SDC of each
+mode) were written from the final database by `make views` and are
+listed in its record, runs/release_1.0.1.rst.
+
+Release 1.0.1 differs from release 1.0 (commit 7c4f78d, signed off the
+same way, record runs/release_1.0.rst) in the layout flow alone: the
+macro grid, the mirroring in sessions of its own, and the global route's
+margin report. The RTL, the constraints and the trunk are release 1.0's.
+
+The drop is now the tightest margin. Both rails' worst points lie on
+staging macros, and VSS is 0.08 points (0.6 mV) under the limit, where
+release 1.0 read 2.19% and 2.04%. The macro grid that gave the route its
+margin (below) took it from the drop, and run r16's estimate at
+placement had read about a third of the rise on VSS and almost none
+on VDD. A grid that keeps both margins has not been looked for.
+
+In both ECO rounds of release 1.0.1 the first route attempt stopped
+because the scan enable pin of `u_tx_b/fifo_data[23]` had no access
+point; the flow's restart unrouted that cell's nets and the second
+attempt ended with no marker, at a cost of 2,118 s. Why the same pin
+lost its access in both rounds has not been looked into.
 
 `signoff run --release` is not run while `slot7_format` stays pending
-(below): release 1.0 carries that listed miss.
+(below): releases 1.0 and 1.0.1 carry that listed miss.
 
-The last step to the pass was the ECO stage's new threshold-voltage
-swaps. The two repair rounds judge a resized cell's nets with the
-placement estimate, which reads far less delay than the extraction on
+In release 1.0 the last step to the pass was the ECO stage's new
+threshold-voltage swaps. The two repair rounds judge a resized cell's
+nets with the placement estimate, which reads far less delay than the extraction on
 long nets, so they left run r14 at -10.1 ps and run r15 at -21.7 ps,
 each with a repair report of about +15 ps. A cell and its twin of
 another threshold voltage in this library have the same pin shapes, so
 the last stage swaps the cells on each path that still misses to SLVT
 without touching a wire, and times the result on the exact extracted
 values: 62 swaps took r14's database to +4.0 ps, and 6 took r15's to
-+3.3 ps, with hold kept at +5.0 ps.
++3.3 ps, with hold kept at +5.0 ps. In release 1.0.1 the stage took 13
+cells to SLVT and setup from -3.0 ps to +9.8 ps, with hold kept at
++3.0 ps.
 
 A clean rebuild of release 1.0's inputs stopped at the global route,
 one track over in four gcells above the east staging column (run r16,
@@ -99,8 +114,13 @@ the failing placement and on two others, and on the first two still settled with
 M6 and M7 held back, but not with 0.25: the margin over the east column
 is under one track a gcell. The global route stage reports the use of M6
 and M7 over each staging column (`6_groute_margin.txt`). Release 1.0
-was built with the earlier grid and its own build stands as signed off;
-release 1.0.1, the build of the new grid, is not yet signed off.
+was built with the earlier grid; release 1.0.1 is the build of the new
+grid. Its global route settled with no overflow and setup +7.4 ps, and
+dropped the rule of one trunk net, `clock_trunk_19_4_out`, the last hop
+to `u_gate_ab/u_icg_clone7`. On the routed layout that net carries about
+2 fF more than the nets that kept the rule would at its span, half of
+its 6.8 fF being coupling, and its gate's trunk delay (154.7 ps) lies
+within the spread of the A-to-B copies that kept the rule.
 
 Rebuild exactness, as seen: synthesis and global placement gave equal
 databases in every rebuild on this machine kind, at 12 threads twice and
@@ -113,7 +133,12 @@ one, and at 8 threads the mirroring of one database gave 40,338 and
 gave one result every time, which the flow does not yet use. Release 1.0
 matched run r15 byte for byte; the release build of 48ed347 and a build
 of the same commit at 8 threads differed in the tree stage and wrote the
-same global-route database.
+same global-route database. Release 1.0.1, built at 12 threads on a
+replaced machine of the same kind, wrote the same synthesis, floorplan,
+legalized tree and global-route databases as the earlier attempt at the
+same flow inputs (48ed347, 12 threads), and its mirroring took as many
+cells (40,337); the hashes of that attempt's other databases were not
+kept, and it wrote nothing after the global route.
 
 Earlier runs chose the floorplan and the trunk. Run r09 judged each
 direction's staging beside its reader at the global route and was not
