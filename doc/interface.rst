@@ -134,8 +134,7 @@ Address  Name                Access  Reset         Meaning
 0x0050   B_TIMEOUTS          RW      0
 0x0054   B_OVERFLOWS         RW      0
 0x0058   B_SEQ_ERRORS        RW      0
-0x005C   B_FORMAT_ERRORS     RW      0             B flits with data in slot 7 bytes 12-15, or of a
-                                                   reserved type
+0x005C   B_FORMAT_ERRORS     RW      0             B flits of a reserved type whose CRC passes
 =======  ==================  ======  ============  =====================================================
 
 The fields of A_STATUS and B_STATUS are given below.
@@ -468,10 +467,11 @@ one beat per cycle.
 Slot 7 has 16 bytes in a standard flit and 12 in a latency-optimized flit,
 so bytes 12 to 15 of slot 7 (B bytes 124 to 127) have no place in layout A.
 The case arises only from port B to port A. From A to B, slot 7 is padded
-with four zero bytes and nothing is lost.
+with four zero bytes.
 
-When port B accepts a flit in which any of these four bytes is non-zero
-after correction, each side sees the following.
+A B flit in which any of these four bytes is non-zero after correction is
+sent to port A whole, as two A flits in a row (a split flit). Each side sees
+the following.
 
 .. list-table::
    :header-rows: 1
@@ -480,18 +480,22 @@ after correction, each side sees the following.
    * - Side
      - What it sees
    * - Port B's partner
-     - The flit is acknowledged like any other. No NAK and no replay follow,
-       so the partner has no sign that part of the flit was lost.
+     - The flit is acknowledged like any other.
    * - Port A's partner
-     - An A flit with its own sequence number and correct CRCs and FEC, in
-       which slot 7 is empty (A bytes 112 to 121 and 128 to 129 are zero).
-       Every other slot carries the B flit's data. An empty slot is well
-       formed, so this partner has no sign of the loss either, and a replay
-       of the flit sends slot 7 empty again.
+     - Two payload flits with consecutive sequence numbers. The first
+       carries slots 0 to 6 with slot 7, slots 8 to 14 and the credit field
+       empty. The second carries B slot 7 in A slot 6 (A bytes 96 to 111),
+       slots 8 to 14 and the credit field in their usual places, and has
+       slots 0 to 5 and 7 empty. Taken in order, the non-empty slots are the
+       B flit's slots in their own order.
    * - Registers
-     - B_FORMAT_ERRORS counts the flit once.
+     - No counter counts the flit. B_FORMAT_ERRORS counts only flits of a
+       reserved type.
 
-The 16 bytes of slot 7 are lost, and B_FORMAT_ERRORS is the only record of
-the loss. A flit that is discarded, or dropped as a duplicate, is not
-forwarded and is not counted. The specification lists the case as an open
-item, and this release does not correct it.
+A split flit takes eight more cycles of port A than of port B. At full rate
+the first A flit leaves with the usual B to A latency (15 cycles) and the
+second eight cycles later. Flits behind a split flit in a full-rate burst
+leave eight cycles late for each split flit ahead, until gaps on port B of
+eight cycles per split flit clear the lag. When every B flit is split, port
+B is slowed by staging overflow NAKs and the partner's replays. The
+specification's split flit section gives the rate that remains.

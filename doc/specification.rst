@@ -38,7 +38,7 @@ Item                                    Value
 Clock                                   pclk, 1.000 ns; cfg_clk, 10 ns
 Throughput                              one 32-byte beat per cycle each way
 A to B latency, error free              12 cycles (limit 13)
-B to A latency, error free              15 cycles (limit 18)
+B to A latency, error free              15 cycles (limit 18), behind no split flit
 Staging                                 8 flits per direction
 Retry buffer (``RETRY_FLITS``)          32 flits per port
 Sequence numbers                        6 bits, modulo 64
@@ -183,11 +183,48 @@ to 6.
 
 An A flit is built from a B flit by the inverse map: A bytes 2 to 121 from B
 bytes 2 to 121, A bytes 128 to 129 from B bytes 122 to 123, and A bytes 130
-to 243 from B bytes 128 to 241. Bytes 12 to 15 of slot 7 (B bytes 124 to
-127) have no place in layout A. A B flit in which any of them is non-zero is
-counted in B_FORMAT_ERRORS, and its slot 7 is sent empty (A bytes 112 to 121
-and 128 to 129 zero). The flit is acknowledged like any other, so the 16
-bytes of that slot are lost. Section 13 lists this as an open item.
+to 243 from B bytes 128 to 241. This holds whenever bytes 12 to 15 of slot 7
+(B bytes 124 to 127) are zero after correction.
+
+3.3 Split flits
+---------------
+
+A B flit in which any of B bytes 124 to 127 is non-zero after correction
+carries a slot 7 of 16 bytes, which no 12-byte A slot 7 can hold. Such a
+flit is a split flit. It is sent whole and in order as two A flits that
+follow each other, each with its own sequence number, header, CRCs and
+FEC. The map is given in the following table, and every A byte that it does
+not name is zero.
+
+==========  ==================================  ====================================
+A bytes     First A flit                        Second A flit
+==========  ==================================  ====================================
+2-95        B bytes 2-95 (slots 0 to 5)         zero
+96-111      B bytes 96-111 (slot 6)             B bytes 112-127 (slot 7)
+112-121     zero (slot 7 empty)                 zero (slot 7 empty)
+128-129     zero                                zero
+130-241     zero                                B bytes 128-239 (slots 8 to 14)
+242-243     zero                                B bytes 240-241 (credit field)
+==========  ==================================  ====================================
+
+In the second A flit, B slot 7 takes the place of A slot 6, and A slots 0
+to 5 and 7 are empty. A receiver that takes the non-empty slots of the two
+A flits in order therefore sees B slots 0 to 14 in their own order, and the
+credit field after them. No slot waits in flops. Both A flits are read from
+the B flit's staging slot, which stays allocated until the second A flit's
+last row has been read, and both use the same correction (section 5.2).
+
+The rule keeps strict order at the cost of rate. A split flit takes 16
+cycles of port A for eight cycles of port B, so traffic in which every B
+flit is split is carried at half rate (section 5.7). The other rule, which
+fills later A flits with the displaced slots, lets slot 0 run ahead of its
+own slots and needs a backlog of 16-byte slots held outside staging, which
+the area of the released outline does not allow.
+
+The test of B bytes 124 to 127 is made at the ingress, on the bytes as
+corrected when the flit's final verdict uses a correction (section 5.2),
+and is kept with the flit in the egress queue. The egress does not test
+the bytes it reads.
 
 4. Link layer
 =============
@@ -428,6 +465,56 @@ input only spaces the output flits. A slower output fills staging, and a flit
 that arrives with staging full is discarded and NAKed as a CRC failure would
 be, so the partner's replay throttles the input. No data is lost.
 
+5.7 Split flits
+---------------
+
+The first A flit of a split flit (section 3.3) keeps the schedule of
+section 5.4, and the second is due as soon as the first has been issued.
+At full rate its beat 0 is on the pins in cycle 23, eight cycles after the
+first A flit's. This is the latency of the moved slots (B slots 7 to 14 and
+the credit field), counted from B beat 0 to beat 0 of the A flit that
+carries them.
+
+The second A flit needs no later B flit. It is chosen at the next flit
+boundary by the order of section 4.2, so only a replay on port A or a full
+retry buffer (32 A flits unacknowledged) can hold it back, as either would
+hold back any forwarded flit. Until its last row has been read, the split
+flit holds its staging slot, so it counts as a flit that can be forwarded in
+the NOP rule of section 4.4. While port A's acks are pending, no NOP starts
+ahead of the second A flit, and its header carries them.
+
+A split flit takes eight more cycles of port A than of port B. In a
+full-rate burst every later flit leaves those eight cycles late, so a B flit
+behind m split flits has a latency of 15 + 8m cycles. The lag shrinks by the
+length of every gap between B flits, and a gap of eight cycles clears the
+lag of one split flit. The latency bound of 18 cycles is stated for flits
+that find no lag ahead of them. One split flit in a full-rate burst of
+clean flits leaves port B's accepted rate at 1,000 beats per kcycle, since
+staging holds the one extra flit. Staging fills when the lag passes about
+40 cycles, that is after about five split flits without a gap.
+
+When every B flit is split, port A can carry only half of port B's rate.
+Port B is then slowed by the overflow rule of section 6.1: a flit that
+arrives with staging full is discarded, counted in B_OVERFLOWS and NAKed,
+and the partner replays it (go-back-N). The header of every flit whose CRC
+passes still gives its ack and NAK to port B's transmit side (section 4.3),
+so the A to B direction keeps its own rate. Section 11.5 gives the rate that
+the testbench measures.
+
+Errors and mode changes treat the two A flits as two forwarded flits.
+
+* A later B flit that fails its CRC, or finds staging full, is discarded and
+  NAKed as usual. The split flit ahead of it is not affected.
+* A split flit whose own final verdict fails is discarded before its first A
+  beat is steered, like any B flit, so neither A flit leaves.
+* Each A flit is kept in the retry buffer under its own sequence number, so
+  a replay on port A resends either or both. A NAK that arrives between them
+  starts the replay first, and the second A flit follows the replay with the
+  next sequence number.
+* In L0p both A flits leave at the transmit rate, as any flit does.
+* A pclk reset clears staging. A second A flit that has not been issued is
+  lost with every other staged flit, as section 7.4 states for a reset.
+
 6. Memories
 ===========
 
@@ -440,7 +527,8 @@ slot s, and macro m holds bytes 8m to 8m+7 of each row. The ingress writes
 one beat and the egress reads one beat every cycle. Raw beats are stored,
 and the egress applies corrections and masks as it reads. A slot is
 allocated when beat 0 of a flit whose raw header type is payload arrives,
-and freed when the egress has read its last row or the flit is discarded.
+and freed when the egress has read the last row of its last A flit or the
+flit is discarded.
 A flit whose raw header says NOP takes no slot. If its header corrects to a
 payload type, it is discarded as a CRC failure, counted in CRC_ERRORS and
 NAKed, so the partner replays it. A flit whose beat 0 arrives with all eight slots in use
@@ -779,6 +867,23 @@ ab_beats_per_kcycle         B transmit beats per 1,000 cycles, sustained       1
 ba_beats_per_kcycle         A transmit beats per 1,000 cycles, sustained       1,000
 ==========================  =================================================  ==============
 
+The workload run carries no split flit, so its figures are those of flits
+behind no split flit. The split flit runs print the figures below, for
+the rate and latency that section 5.7 states.
+
+==============================  =================================================  ================
+Figure                          Meaning                                            Expected
+==============================  =================================================  ================
+split_b_beats_per_kcycle        beats of B flits accepted by port B per 1,000      1,000 with one
+                                cycles, sustained                                  split flit
+split_a_beats_per_kcycle        A transmit beats per 1,000 cycles, sustained       1,000
+split_first_latency_cycles      B beat 0 to beat 0 of the first A flit             15
+split_moved_latency_cycles      B beat 0 to beat 0 of the A flit that carries      23
+                                slots 7 to 14
+split_behind_latency_cycles     largest B to A latency of a clean flit behind      15 + 8 per split
+                                split flits                                        flit ahead
+==============================  =================================================  ================
+
 11.4 Model-checking results
 ---------------------------
 
@@ -796,6 +901,10 @@ Model      States      Rules fired  Run time     Result
 link       1,403,616   9,660,416    95 s         no error, liveness proved
 release    18,128,064  60,177,882   212 s        no error
 =========  ==========  ===========  ===========  ========================================
+
+Neither model covers the B to A layout. Split flits (section 3.3) change
+no link rule, since each of their A flits is an ordinary payload flit, so
+both models are unchanged by them.
 
 11.4.1 Link model
 ~~~~~~~~~~~~~~~~~
@@ -1100,7 +1209,6 @@ Both latency bounds at full rate           bench ``workload``: 12 cycles A to B 
 13. Open items
 ==============
 
-A B flit that carries data in bytes 12 to 15 of slot 7 loses that slot
-(section 3.2). Carrying such a slot whole would move the following slots of
-every later A flit, which the present datapath cannot do. The case is
-listed as open.
+No item is open. A B flit with data in bytes 12 to 15 of slot 7 was
+counted as a format error and lost its slot 7 until release 1.0.1. It is
+now carried whole as a split flit (section 3.3).
