@@ -56,8 +56,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=l0p_a",
-      "+test=l0p_b",
+      "+test=l0p_a,l0p_b",
       "+test=errors_a",
       "+test=errors_b",
       "+test=replay",
@@ -66,7 +65,8 @@
       "+test=registers",
       "+test=reset_pclk,reset_pclk_access",
       "+test=reset_cfg",
-      "+test=idle"
+      "+test=idle",
+      "+test=split_line"
     ]
   },
   "spec": "doc/specification.rst",

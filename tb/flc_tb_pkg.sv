@@ -358,6 +358,58 @@ package flc_tb_pkg;
     return a;
   endfunction
 
+  // A B flit with data in slot 7 bytes 12-15 leaves port A as two flits
+  function automatic flit_t split_first(flit_t b);
+    flit_t a = '0;
+    a[8*2 +: 8*110] = b[8*2 +: 8*110];
+    return a;
+  endfunction
+
+  function automatic flit_t split_second(flit_t b);
+    flit_t a = '0;
+    a[8*96 +: 8*16]   = b[8*112 +: 8*16];
+    a[8*130 +: 8*114] = b[8*128 +: 8*114];
+    return a;
+  endfunction
+
+  // Slot masks of layout A, with the credit field as slot 15
+  localparam int CREDIT_SLOT = 15;
+
+  function automatic flit_t a_slot_mask(int slot);
+    flit_t m = '0;
+    if (slot == 0)
+      m[8*2 +: 8*14] = '1;
+    else if (slot <= 6)
+      m[8*16*slot +: 8*16] = '1;
+    else if (slot == 7) begin
+      m[8*112 +: 8*10] = '1;
+      m[8*128 +: 8*2]  = '1;
+    end
+    else if (slot <= 14)
+      m[8*(130 + 16*(slot - 8)) +: 8*16] = '1;
+    else
+      m[8*242 +: 8*2] = '1;
+    return m;
+  endfunction
+
+  function automatic string slot_label(int slot);
+    return (slot == CREDIT_SLOT) ? "credit field" : $sformatf("slot %0d", slot);
+  endfunction
+
+  // Every A slot of a received flit against its expected content
+  function automatic int check_a_slots(string what, flit_t got, flit_t want);
+    flit_t m;
+    int    wrong = 0;
+    for (int slot = 0; slot <= CREDIT_SLOT; slot++) begin
+      m = a_slot_mask(slot);
+      if ((got & m) != (want & m)) begin
+        wrong++;
+        check_fail($sformatf("%s: A %s wrong, %s", what, slot_label(slot), flit_difference(got & m, want & m)));
+      end
+    end
+    return wrong;
+  endfunction
+
   function automatic flit_t odd_failed_part(flit_t b);
     b[8*112 +: 8*130] = '0;
     return b;

@@ -1717,6 +1717,42 @@ module vervet_flc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Split flits
+  // ------------------------------------------------------------------
+
+  // A B flit with a random body and a 64-byte line in slots 4 to 7, whose
+  // last four bytes lie in B bytes 124 to 127
+  function automatic flit_t line_body();
+    flit_t body = random_body(0);
+    for (int j = 64; j < 128; j++)
+      body[8*j +: 8] = 8'(j);
+    body[8*2 +: 8]   = 8'hA1;
+    body[8*240 +: 8] = 8'hC2;
+    body[8*241 +: 8] = 8'hC3;
+    return body;
+  endfunction
+
+  task automatic test_split_line();
+    flit_t    body = line_body();
+    bit [5:0] first = host.expected_seq;
+    int       received = host.received_payload;
+
+    expander.push(body);
+    drain(2000, "split line");
+    if (host.received_payload - received != 2) begin
+      check_fail($sformatf("split line: port A carried %0d payload flits for one split B flit, expected 2",
+                           host.received_payload - received));
+      if (host.received_payload - received < 1)
+        return;
+    end
+    void'(check_a_slots("split line, first A flit", host.rx_history[first], split_first(body)));
+    if (host.received_payload - received >= 2)
+      void'(check_a_slots("split line, second A flit", host.rx_history[first + 6'd1], split_second(body)));
+    reg_expect(ADDR_B_FORMAT, 0, "B_FORMAT_ERRORS after a split flit");
+    reg_expect(ADDR_B_CORRECTED, 0, "B_CORRECTED after a split flit");
+  endtask
+
+  // ------------------------------------------------------------------
   // Directed tests from the protocol models
   // ------------------------------------------------------------------
 
@@ -2558,6 +2594,7 @@ module vervet_flc_tb;
 
     foreach (tests[k]) begin
       reset_block();
+      $display("%0t TEST %s", $time, tests[k]);
       case (tests[k])
         "workload":          test_workload();
         "l0p_a":             test_l0p(PORT_A);
@@ -2572,6 +2609,7 @@ module vervet_flc_tb;
         "reset_pclk_access": test_reset_pclk_access();
         "reset_cfg":         test_reset_cfg();
         "idle":              test_idle();
+        "split_line":        test_split_line();
         default:             check_fail($sformatf("unknown test %s", tests[k]));
       endcase
       drain(10000, $sformatf("end of test %s", tests[k]));
