@@ -387,20 +387,25 @@ def a_to_b_body(a_flit, half1_ok=True, drop_even=False):
     return body
 
 
-def slot7_format_error(b_flit):
+def is_split(b_flit):
     return any(b_flit[124:128])
 
 
-def b_to_a_body(b_flit):
-    body = bytearray(FLIT_BYTES)
-    body[2:122] = b_flit[2:122]
-    body[128:130] = b_flit[122:124]
-    body[130:244] = b_flit[128:242]
-    format_error = slot7_format_error(b_flit)
-    if format_error:
-        body[112:122] = bytes(10)
-        body[128:130] = bytes(2)
-    return body, format_error
+def b_to_a_bodies(b_flit):
+    # Returns the A flits of one B flit as they leave the layout mux: one, or
+    # two for a split flit, whose B slot 7 takes the place of A slot 6 in the second.
+    if not is_split(b_flit):
+        body = bytearray(FLIT_BYTES)
+        body[2:122] = b_flit[2:122]
+        body[128:130] = b_flit[122:124]
+        body[130:244] = b_flit[128:242]
+        return [body]
+    first = bytearray(FLIT_BYTES)
+    first[2:112] = b_flit[2:112]
+    second = bytearray(FLIT_BYTES)
+    second[96:112] = b_flit[112:128]
+    second[130:244] = b_flit[128:242]
+    return [first, second]
 
 
 # ------------------------------------------------------------------
@@ -584,7 +589,7 @@ class IngressRecord:
     header: Header
     forwarded: bool = False
     nak_raised: bool = False
-    format_error: bool = False
+    split: bool = False
     odd_empty: bool = False
     even_dropped: bool = False
 
@@ -597,6 +602,7 @@ class Converter:
         self.port_b = LinkPort(b_replay_timeout)
         self.staging_flits = staging_flits
         self.staging_ab = deque()
+        # A B to A slot holds the A flits still to leave; a split flit keeps its slot until both have left.
         self.staging_ba = deque()
         self.drop_even = False
 
@@ -642,12 +648,10 @@ class Converter:
 
         record.outcome = port.receive(check.final[0], header, room=room)
         if record.outcome == "accepted":
-            body, format_error = b_to_a_body(check.flit)
-            self.staging_ba.append(body)
+            bodies = b_to_a_bodies(check.flit)
+            self.staging_ba.append(deque(bodies))
             record.forwarded = True
-            record.format_error = format_error
-            if format_error:
-                port.counters["format_errors"] += 1
+            record.split = len(bodies) == 2
             if check.corrected[0]:
                 port.counters["corrected"] += 1
 
@@ -655,20 +659,26 @@ class Converter:
         return record
 
     def transmit_b(self):
-        return self.transmit(self.port_b, self.staging_ab, build_b_flit)
-
-    def transmit_a(self):
-        return self.transmit(self.port_a, self.staging_ba, build_a_flit)
-
-    def transmit(self, port, staging, build):
-        new_body = staging[0] if staging else None
-        choice = port.next_flit(new_body)
+        new_body = self.staging_ab[0] if self.staging_ab else None
+        choice = self.port_b.next_flit(new_body)
         if choice is None:
             return None
         header, body, took_new = choice
         if took_new:
-            staging.popleft()
-        return build(body, header)
+            self.staging_ab.popleft()
+        return build_b_flit(body, header)
+
+    def transmit_a(self):
+        new_body = self.staging_ba[0][0] if self.staging_ba else None
+        choice = self.port_a.next_flit(new_body)
+        if choice is None:
+            return None
+        header, body, took_new = choice
+        if took_new:
+            self.staging_ba[0].popleft()
+            if not self.staging_ba[0]:
+                self.staging_ba.popleft()
+        return build_a_flit(body, header)
 
     def advance(self, cycles=CYCLES_PER_FLIT):
         self.port_a.advance(cycles)

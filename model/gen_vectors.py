@@ -19,10 +19,11 @@
 #                       (0 clean, 1 correctable, 2 uncorrectable)
 #                    4  FEC byte index, bits 8i+7:8i
 #                    5  FEC error value, bits 8i+7:8i
-#                    6  outcome: [0] forwarded, [1] NAK raised, [2] slot 7
-#                       format error, [3] slots 7-14 empty, [4] slots 0-6
-#                       dropped
-#                    7  header of the forwarded flit, else 0
+#                    6  outcome: [0] forwarded, [1] NAK raised, [2] split
+#                       flit sent as two A flits, [3] slots 7-14 empty,
+#                       [4] slots 0-6 dropped
+#                    7  header of the forwarded flit, else 0; a split
+#                       flit's second A flit has its header in [31:16]
 #   cases.txt        case number, name and description
 #
 # Every case starts from reset, so the first input flit has seq 0 and every
@@ -176,8 +177,19 @@ def build_cases(rng):
 
     body = random_b_body(rng)
     body[124:128] = bytes(nonzero(rng) for _ in range(4))
-    add("ba_slot7_format", 1, [b_flit(body, 0)],
-        "non-zero slot 7 bytes 12-15, slot 7 sent empty")
+    add("ba_split", 1, [b_flit(body, 0), b_flit(random_b_body(rng), 1)],
+        "non-zero slot 7 bytes 12-15, sent as two A flits, then a clean flit")
+
+    # The split test is made on the corrected bytes
+    body = random_b_body(rng)
+    value = nonzero(rng)
+    body[126] = value
+    add("ba_split_by_fix", 1, [corrupt(b_flit(body, 0), [(126, value)])],
+        "slot 7 byte 14 received zero and corrected to non-zero, split")
+
+    body = random_b_body(rng)
+    add("ba_whole_by_fix", 1, [corrupt(b_flit(body, 0), [(125, nonzero(rng))])],
+        "slot 7 byte 13 received non-zero and corrected to zero, not split")
 
     return cases
 
@@ -190,7 +202,7 @@ def bits(flags):
     return sum(int(flag) << k for k, flag in enumerate(flags))
 
 
-def expected_words(record, port, output):
+def expected_words(record, port, outputs):
     check = record.check
     if port == 0:
         raw, final, corrected = check.raw, check.final, check.corrected
@@ -199,8 +211,8 @@ def expected_words(record, port, output):
     status = sum(r.status << (2 * i) for i, r in enumerate(check.fec))
     location = sum((r.byte if r.status == model.FEC_CORRECTED else 0) << (8 * i) for i, r in enumerate(check.fec))
     value = sum((r.value if r.status == model.FEC_CORRECTED else 0) << (8 * i) for i, r in enumerate(check.fec))
-    outcome = bits([record.forwarded, record.nak_raised, record.format_error, record.odd_empty, record.even_dropped])
-    header = (output[0] | output[1] << 8) if output is not None else 0
+    outcome = bits([record.forwarded, record.nak_raised, record.split, record.odd_empty, record.even_dropped])
+    header = sum((flit[0] | flit[1] << 8) << (16 * k) for k, flit in enumerate(outputs))
     return [bits(raw), bits(final), bits(corrected), status, location, value, outcome, header]
 
 
@@ -211,14 +223,14 @@ def run_case(port, flits):
     for flit in flits:
         if port == 0:
             record = converter.receive_a(flit)
-            sent = converter.transmit_b()
+            sent = [converter.transmit_b()]
         else:
             record = converter.receive_b(flit)
-            sent = converter.transmit_a()
-        if record.forwarded != (sent is not None):
-            raise RuntimeError("forwarded flit and transmitted flit disagree")
-        if sent is not None:
-            outputs.append(sent)
+            sent = [converter.transmit_a() for _ in range(1 + record.split)]
+        sent = [flit for flit in sent if flit is not None]
+        if len(sent) != record.forwarded * (1 + record.split):
+            raise RuntimeError("forwarded flit and transmitted flits disagree")
+        outputs += sent
         words += expected_words(record, port, sent)
     return outputs, words
 

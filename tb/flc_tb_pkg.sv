@@ -342,7 +342,7 @@ package flc_tb_pkg;
     return b;
   endfunction
 
-  function automatic bit format_error(flit_t b);
+  function automatic bit is_split(flit_t b);
     return b[8*124 +: 32] != 0;
   endfunction
 
@@ -351,7 +351,7 @@ package flc_tb_pkg;
     a[8*2 +: 8*120]   = b[8*2 +: 8*120];
     a[8*128 +: 16]    = b[8*122 +: 16];
     a[8*130 +: 8*114] = b[8*128 +: 8*114];
-    if (format_error(b)) begin
+    if (is_split(b)) begin
       a[8*112 +: 80] = '0;
       a[8*128 +: 16] = '0;
     end
@@ -523,7 +523,7 @@ package flc_tb_pkg;
       e.clean          = 1;
       e.source_beat0   = 0;
       e.source_last    = 0;
-      if (d == DIR_BA && format_error(body))
+      if (d == DIR_BA && is_split(body))
         format_errors++;
       pending[d].push_back(e);
     endfunction

@@ -504,16 +504,23 @@ module vervet_flc_tb;
                                  n, f, w, got[w], words[8*f + w]));
             mismatches++;
           end
-        if (port_b && words[8*f + 6][2] !== format_error(v.data)) begin
-          check_fail($sformatf("reference vectors: case %0d flit %0d format error flag differs", n, f));
+        if (port_b && words[8*f + 6][2] !== is_split(v.data)) begin
+          check_fail($sformatf("reference vectors: case %0d flit %0d split flag differs", n, f));
           mismatches++;
         end
 
-        if (words[8*f + 6][0] === 1'b1) begin
+        // a split flit gives two A flits, the second with its header in [31:16]
+        for (int part = 0; part < 2 && words[8*f + 6][0] === 1'b1; part++) begin
+          if (part == 1 && !(port_b && is_split(v.data)))
+            break;
           for (int b = 0; b < 8; b++)
             output_flit[256*b +: 256] = out_beats[8*outputs + b];
           outputs++;
-          if (port_b) begin
+          if (port_b && is_split(v.data)) begin
+            body = (part == 0) ? split_first(v.data) : split_second(v.data);
+            body = build_a(body, words[8*f + 7][16*part +: 16]);
+          end
+          else if (port_b) begin
             body = build_a(map_b_to_a(v.data), words[8*f + 7][15:0]);
           end
           else begin

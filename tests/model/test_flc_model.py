@@ -256,8 +256,9 @@ def test_a_to_b_map():
 def test_b_to_a_map():
     b_flit = tagged_flit()
     b_flit[124:128] = bytes(4)
-    a_body, format_error = model.b_to_a_body(b_flit)
-    assert not format_error
+    bodies = model.b_to_a_bodies(b_flit)
+    assert len(bodies) == 1
+    a_body = bodies[0]
     expected = bytearray(256)
     for (b_first, b_last), (a_first, a_last) in A_TO_B_MAP:
         expected[a_first:a_last + 1] = b_flit[b_first:b_last + 1]
@@ -276,12 +277,53 @@ def test_odd_half_failure_and_dropped_even_half():
     assert replay[128:242] == a_flit[130:244]
 
 
-def test_slot7_format_error():
+# Slots of each layout as byte ranges, with the credit field last
+A_SLOTS = [range(2, 16)] + [range(16 * k, 16 * k + 16) for k in range(1, 7)] + \
+          [list(range(112, 122)) + [128, 129]] + [range(130 + 16 * k, 146 + 16 * k) for k in range(7)] + [range(242, 244)]
+B_SLOTS = [range(2, 16)] + [range(16 * k, 16 * k + 16) for k in range(1, 8)] + \
+          [range(128 + 16 * k, 144 + 16 * k) for k in range(7)] + [range(240, 242)]
+
+
+def slot_bytes(flit, slots):
+    return [bytes(flit[j] for j in slot) for slot in slots]
+
+
+def test_split_map():
     b_flit = tagged_flit()
-    a_body, format_error = model.b_to_a_body(b_flit)
-    assert format_error
-    assert a_body[112:122] == bytes(10) and a_body[128:130] == bytes(2)
-    assert a_body[2:112] == b_flit[2:112] and a_body[130:244] == b_flit[128:242]
+    assert model.is_split(b_flit)
+    first, second = model.b_to_a_bodies(b_flit)
+    assert first[2:112] == b_flit[2:112] and not any(first[112:256])
+    assert not any(second[0:96]) and second[96:112] == b_flit[112:128]
+    assert not any(second[112:130]) and second[130:244] == b_flit[128:242]
+    assert not any(second[244:256])
+
+    # the non-empty slots of both A flits, in order, are the B slots in order
+    taken = [part for flit in (first, second) for part in slot_bytes(flit, A_SLOTS) if any(part)]
+    assert taken == slot_bytes(b_flit, B_SLOTS)
+
+
+@pytest.mark.parametrize("byte", [124, 125, 126, 127])
+def test_split_on_any_of_the_four_bytes(byte):
+    b_flit = bytearray(256)
+    assert len(model.b_to_a_bodies(b_flit)) == 1
+    b_flit[byte] = 0x01
+    assert len(model.b_to_a_bodies(b_flit)) == 2
+
+
+def test_split_decided_on_corrected_bytes():
+    rng = random.Random(14)
+    body = gen_vectors.random_b_body(rng)
+    body[126] = 0x5A
+    received = gen_vectors.corrupt(model.build_b_flit(body, model.Header()), [(126, 0x5A)])
+    assert not model.is_split(received)
+    check = model.check_b_flit(received)
+    assert check.final == [True] and model.is_split(check.flit)
+
+    body = gen_vectors.random_b_body(rng)
+    received = gen_vectors.corrupt(model.build_b_flit(body, model.Header()), [(125, 0x33)])
+    assert model.is_split(received)
+    check = model.check_b_flit(received)
+    assert check.final == [True] and not model.is_split(check.flit)
 
 
 def test_built_flits_pass_their_checks():
@@ -396,6 +438,66 @@ def test_converter_odd_half_failure_sequence():
     assert [model.unpack_header(f).seq for f in (closed, rest)] == [0, 1]
 
 
+def a_payload(flit):
+    return bytes(flit[2:122]) + bytes(flit[128:244])
+
+
+def split_b_flit(rng, seq):
+    body = gen_vectors.random_b_body(rng)
+    body[124:128] = bytes([0x11, 0x22, 0x33, 0x44])
+    return model.build_b_flit(body, model.Header(seq=seq)), body
+
+
+def test_converter_split_flit_sequence():
+    rng = random.Random(15)
+    converter = model.Converter()
+    flit, body = split_b_flit(rng, 0)
+    record = converter.receive_b(flit)
+    assert record.forwarded and record.split
+    clean = gen_vectors.random_b_body(rng)
+    assert converter.receive_b(model.build_b_flit(clean, model.Header(seq=1))).forwarded
+
+    sent = [converter.transmit_a() for _ in range(3)]
+    assert [model.unpack_header(f).seq for f in sent] == [0, 1, 2]
+    first, second = model.b_to_a_bodies(body)
+    assert a_payload(sent[0]) == a_payload(first) and a_payload(sent[1]) == a_payload(second)
+    assert a_payload(sent[2]) == a_payload(model.b_to_a_bodies(clean)[0])
+    assert all(model.check_a_flit(f).raw == [True, True] for f in sent)
+
+    # reserved types count as format errors, split flits do not
+    assert converter.port_b.counters["format_errors"] == 0
+    reserved = model.build_b_flit(bytearray(256), model.Header(type=model.TYPE_RESERVED3, seq=2))
+    assert converter.receive_b(reserved).outcome == "reserved"
+    assert converter.port_b.counters["format_errors"] == 1
+
+
+def test_split_flit_holds_its_staging_slot():
+    rng = random.Random(16)
+    converter = model.Converter()
+    for seq in range(model.STAGING_FLITS):
+        assert converter.receive_b(split_b_flit(rng, seq)[0]).forwarded
+    assert converter.transmit_a() is not None
+    record = converter.receive_b(split_b_flit(rng, model.STAGING_FLITS)[0])
+    assert record.outcome == "overflow" and record.nak_raised
+    assert converter.transmit_a() is not None
+    assert converter.receive_b(split_b_flit(rng, model.STAGING_FLITS)[0]).forwarded
+
+
+def test_nak_between_the_two_a_flits():
+    rng = random.Random(17)
+    converter = model.Converter()
+    flit, body = split_b_flit(rng, 0)
+    converter.receive_b(flit)
+    first = converter.transmit_a()
+    converter.port_a.take_ack(0, True)
+    replay = converter.transmit_a()
+    second = converter.transmit_a()
+    assert [model.unpack_header(f).seq for f in (first, replay, second)] == [0, 0, 1]
+    assert replay == first
+    assert a_payload(second) == a_payload(model.b_to_a_bodies(body)[1])
+    assert converter.transmit_a() is None
+
+
 # ------------------------------------------------------------------
 # Converter, end to end
 # ------------------------------------------------------------------
@@ -490,6 +592,97 @@ def test_converter_forwards_host_stream():
     assert [body[2:242] for body in merge_forwarded(received)] == expected
     assert corrected > 0 and splits > 0
     assert converter.port_a.counters["crc_errors"] > 0
+
+
+def rebuild_b_flits(a_bodies):
+    # With every source byte non-zero, a first A flit is known by its empty
+    # slot 7 and a second one by its empty slots 0 to 5.
+    rebuilt = []
+    first = None
+    for body in a_bodies:
+        if not any(body[2:96]):
+            assert first is not None, "second A flit without its first"
+            b_flit = bytearray(256)
+            b_flit[2:112] = first[2:112]
+            b_flit[112:128] = body[96:112]
+            b_flit[128:242] = body[130:244]
+            rebuilt.append(bytes(b_flit))
+            first = None
+        elif not any(body[112:122]):
+            assert first is None, "two first A flits in a row"
+            first = body
+        else:
+            assert first is None, "whole flit between the two A flits of a split flit"
+            b_flit = bytearray(256)
+            b_flit[2:122] = body[2:122]
+            b_flit[122:124] = body[128:130]
+            b_flit[128:242] = body[130:244]
+            rebuilt.append(bytes(b_flit))
+    assert first is None
+    return rebuilt
+
+
+def test_converter_forwards_expander_stream():
+    rng = random.Random(18)
+    host = model.LinkPort(replay_timeout=0x100)
+    expander = model.LinkPort(replay_timeout=0x100)
+    converter = model.Converter(a_replay_timeout=0x100, b_replay_timeout=0x100)
+    bodies = []
+    for _ in range(250):
+        body = bytearray(256)
+        body[2:124] = bytes(rng.randrange(1, 256) for _ in range(122))
+        body[128:242] = bytes(rng.randrange(1, 256) for _ in range(114))
+        if rng.random() < 0.4:
+            body[124:128] = bytes(rng.randrange(1, 256) for _ in range(4))
+        bodies.append(body)
+    source = deque(bodies)
+    received = []
+    splits = 0
+
+    for _ in range(40000):
+        choice = expander.next_flit(source[0] if source else None)
+        if choice is not None:
+            header, body, took_new = choice
+            if took_new:
+                source.popleft()
+            flit = damage(rng, model.build_b_flit(body, header))
+            if flit is not None:
+                splits += converter.receive_b(flit).split
+
+        flit = converter.transmit_a()
+        if flit is not None:
+            flit = damage(rng, flit)
+        if flit is not None:
+            check = model.check_a_flit(flit)
+            header = model.unpack_header(check.flit)
+            if host.receive(check.final[0], header, check.final[1]) == "accepted":
+                received.append(check.flit)
+
+        choice = host.next_flit()
+        if choice is not None:
+            header, body, _ = choice
+            flit = damage(rng, model.build_a_flit(body, header))
+            if flit is not None:
+                converter.receive_a(flit)
+
+        flit = converter.transmit_b()
+        if flit is not None:
+            flit = damage(rng, flit)
+        if flit is not None:
+            check = model.check_b_flit(flit)
+            expander.receive(check.final[0], model.unpack_header(check.flit))
+
+        for port in (host, expander):
+            port.advance(model.CYCLES_PER_FLIT)
+        converter.advance()
+
+        if not source and expander.unacknowledged() == 0 and not converter.staging_ba and \
+                converter.port_a.unacknowledged() == 0:
+            break
+
+    assert [b[2:242] for b in rebuild_b_flits(received)] == [bytes(b[2:242]) for b in bodies]
+    assert splits > 0 and converter.port_a.counters["replays"] > 0
+    assert converter.port_b.counters["format_errors"] == 0
 
 
 # ------------------------------------------------------------------
