@@ -346,15 +346,12 @@ package flc_tb_pkg;
     return b[8*124 +: 32] != 0;
   endfunction
 
+  // Map of a B flit whose slot 7 bytes 12-15 are zero
   function automatic flit_t map_b_to_a(flit_t b);
     flit_t a = '0;
     a[8*2 +: 8*120]   = b[8*2 +: 8*120];
     a[8*128 +: 16]    = b[8*122 +: 16];
     a[8*130 +: 8*114] = b[8*128 +: 8*114];
-    if (is_split(b)) begin
-      a[8*112 +: 80] = '0;
-      a[8*128 +: 16] = '0;
-    end
     return a;
   endfunction
 
@@ -455,11 +452,18 @@ package flc_tb_pkg;
   // Scoreboard
   // ------------------------------------------------------------------
 
+  // Port A flits of one B flit: whole, or the first and second A flit
+  // of a split flit
+  localparam int WHOLE        = 0;
+  localparam int SPLIT_FIRST  = 1;
+  localparam int SPLIT_SECOND = 2;
+
   typedef struct {
     flit_t    full;
     bit [5:0] seq;
-    bit       split_allowed;
-    bit       split_required;
+    int       part;
+    bit       close_allowed;
+    bit       close_required;
     bit       part1_seen;
     bit       clean;
     longint   source_beat0;
@@ -477,9 +481,11 @@ package flc_tb_pkg;
     int       offset_limit [2];
     longint   offset_max [2];
     int       delivered [2];
-    int       splits [2];
+    int       odd_closes [2];
     int       corrected [2];
-    int       format_errors;
+    int       split_flits;
+    longint   part_latency_max [3];
+    int       part_latency_count [3];
     int       seq_errors [2];
     int       seq_errors_open [2];
     longint   odd_fail_beat0 [2];
@@ -512,19 +518,33 @@ package flc_tb_pkg;
       return -1;
     endfunction
 
+    function void clear_part_latency();
+      for (int part = 0; part < 3; part++) begin
+        part_latency_max[part]   = 0;
+        part_latency_count[part] = 0;
+      end
+    endfunction
+
     // A new payload flit left the source partner for the first time
     function void source_new(int d, bit [5:0] seq, flit_t body);
       expect_t e;
       e.full           = (d == DIR_AB) ? map_a_to_b(body) : map_b_to_a(body);
       e.seq            = seq;
-      e.split_allowed  = 0;
-      e.split_required = 0;
+      e.part           = WHOLE;
+      e.close_allowed  = 0;
+      e.close_required = 0;
       e.part1_seen     = 0;
       e.clean          = 1;
       e.source_beat0   = 0;
       e.source_last    = 0;
-      if (d == DIR_BA && is_split(body))
-        format_errors++;
+      if (d == DIR_BA && is_split(body)) begin
+        split_flits++;
+        e.full = split_first(body);
+        e.part = SPLIT_FIRST;
+        pending[d].push_back(e);
+        e.full = split_second(body);
+        e.part = SPLIT_SECOND;
+      end
       pending[d].push_back(e);
     endfunction
 
@@ -539,7 +559,12 @@ package flc_tb_pkg;
         pending[d][k].source_last  = last;
         pending[d][k].clean        = clean;
         if (d == DIR_AB && header_good && ok0 && !ok1)
-          pending[d][k].split_allowed = 1;
+          pending[d][k].close_allowed = 1;
+        if (pending[d][k].part == SPLIT_SECOND && k > 0) begin
+          pending[d][k - 1].source_beat0 = beat0;
+          pending[d][k - 1].source_last  = last;
+          pending[d][k - 1].clean        = clean;
+        end
       end
 
       // Sequence errors, on links whose staging never fills. The A flit right
@@ -574,15 +599,24 @@ package flc_tb_pkg;
         odd_fail_beat0[d]   = beat0;
         odd_fail_seq[d]     = header_seq;
         if (exact[d] && k >= 0)
-          pending[d][k].split_required = 1;
+          pending[d][k].close_required = 1;
       end
     endfunction
 
+    // The flit latency counts to the first A flit of a split flit, and the
+    // second A flit's latency is kept apart with each part's
     function void note_latency(int d, expect_t e, longint beat0);
       longint latency = beat0 - e.source_beat0;
       longint offset  = beat0 - e.source_last;
       if (!e.clean)
         return;
+      if (d == DIR_BA) begin
+        part_latency_count[e.part]++;
+        if (latency > part_latency_max[e.part])
+          part_latency_max[e.part] = latency;
+        if (e.part == SPLIT_SECOND)
+          return;
+      end
       if (measure[d]) begin
         latency_count[d]++;
         if (latency > latency_max[d])
@@ -599,22 +633,24 @@ package flc_tb_pkg;
     function void deliver(int d, flit_t body, longint beat0);
       expect_t e;
       string   where = (d == DIR_AB) ? "port B" : "port A";
+      string   part_name = "";
       if (pending[d].size() == 0) begin
         check_fail($sformatf("%s delivered a payload flit that no partner sent", where));
         return;
       end
       e = pending[d][0];
       if (d == DIR_BA) begin
-        if (body == e.full) begin
+        if (e.part == SPLIT_FIRST)
+          part_name = ", first A flit of a split flit";
+        else if (e.part == SPLIT_SECOND)
+          part_name = ", second A flit of a split flit";
+        if (body == e.full)
           note_latency(d, e, beat0);
-          void'(pending[d].pop_front());
+        else
+          void'(check_a_slots($sformatf("%s payload for B seq %0d%s", where, e.seq, part_name), body, e.full));
+        if (body == e.full && e.part != SPLIT_FIRST)
           delivered[d]++;
-        end
-        else begin
-          check_fail($sformatf("%s payload for source seq %0d wrong: %s", where, e.seq,
-                               flit_difference(body, e.full)));
-          void'(pending[d].pop_front());
-        end
+        void'(pending[d].pop_front());
         return;
       end
 
@@ -627,7 +663,7 @@ package flc_tb_pkg;
         return;
       end
       if (body == e.full) begin
-        if (e.split_required)
+        if (e.close_required)
           check_fail($sformatf("A seq %0d failed in half 1 but port B got it whole", e.seq));
         note_latency(d, e, beat0);
         void'(pending[d].pop_front());
@@ -635,10 +671,10 @@ package flc_tb_pkg;
         return;
       end
       if (body == odd_failed_part(e.full)) begin
-        if (!e.split_allowed)
+        if (!e.close_allowed)
           check_fail($sformatf("port B closed A seq %0d with empty slots 7-14 although no half 1 failed", e.seq));
         pending[d][0].part1_seen = 1;
-        splits[d]++;
+        odd_closes[d]++;
         return;
       end
       check_fail($sformatf("port B payload for A seq %0d wrong: %s", e.seq, flit_difference(body, e.full)));

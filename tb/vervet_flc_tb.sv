@@ -651,8 +651,8 @@ module vervet_flc_tb;
       expander.push_random(40 / rate * 2);
       drain(12000, $sformatf("L0p port %s every %0d cycles with errors", port == PORT_A ? "A" : "B", rate));
     end
-    $display("L0p port %s: %0d A to B splits, largest offsets %0d and %0d cycles", port == PORT_A ? "A" : "B",
-             sb.splits[DIR_AB], sb.offset_max[DIR_AB], sb.offset_max[DIR_BA]);
+    $display("L0p port %s: %0d A to B odd-half closes, largest offsets %0d and %0d cycles", port == PORT_A ? "A" : "B",
+             sb.odd_closes[DIR_AB], sb.offset_max[DIR_AB], sb.offset_max[DIR_BA]);
     slow.tx_rate    = 1;
     slow.ready_rate = 1;
     if (port == PORT_B)
@@ -682,7 +682,7 @@ module vervet_flc_tb;
     inject_t   e;
     int        corrected_expected = 0;
     int        failed_expected = 0;
-    int        splits_before;
+    int        closes_before;
 
     host.timeout       = 300;
     host.nak_check     = 1;
@@ -730,7 +730,7 @@ module vervet_flc_tb;
     reg_expect(ADDR_A_CRC, 0, "A_CRC_ERRORS after correctable errors");
 
     // odd half uncorrectable: empty-slot close, then the replay without its even half
-    splits_before = sb.splits[DIR_AB];
+    closes_before = sb.odd_closes[DIR_AB];
     s = host.next_seq;
     host.inject(double_error(s + 3, 130, 243, -1, 0));
     failed_expected++;
@@ -759,8 +759,8 @@ module vervet_flc_tb;
     failed_expected += 3;
     host.push_random(6);
     drain(4000, "failed replays after an odd-half failure");
-    if (sb.splits[DIR_AB] - splits_before != 3)
-      check_fail($sformatf("expected 3 odd-half closes on port B, saw %0d", sb.splits[DIR_AB] - splits_before));
+    if (sb.odd_closes[DIR_AB] - closes_before != 3)
+      check_fail($sformatf("expected 3 odd-half closes on port B, saw %0d", sb.odd_closes[DIR_AB] - closes_before));
     reg_expect(ADDR_A_CRC, failed_expected, "A_CRC_ERRORS after uncorrectable errors");
     reg_expect(ADDR_A_CORRECTED, corrected_expected, "A_CORRECTED after uncorrectable errors");
 
@@ -835,7 +835,7 @@ module vervet_flc_tb;
     drain(3000, "B uncorrectable errors");
     reg_expect(ADDR_B_CRC, 2, "B_CRC_ERRORS after uncorrectable errors");
 
-    // slot 7 format error
+    // split flits, which no counter counts
     expander.push_random(3);
     body = random_body(0);
     body[8*125 +: 8] = 8'h01;
@@ -845,7 +845,7 @@ module vervet_flc_tb;
     body[8*124 +: 32] = 32'hFFFF_FFFF;
     expander.push(body);
     expander.push_random(3);
-    drain(2000, "slot 7 format errors");
+    drain(2000, "split flits among clean flits");
 
     // reserved types: consumed, counted, their ack and NAK unused
     reg_read(ADDR_B_SEQ, value);
@@ -858,7 +858,7 @@ module vervet_flc_tb;
     expander.inject(e);
     expander.push_random(4);
     drain(2000, "reserved flit types");
-    reg_expect(ADDR_B_FORMAT, 4, "B_FORMAT_ERRORS");
+    reg_expect(ADDR_B_FORMAT, 2, "B_FORMAT_ERRORS after two split flits and two reserved types");
     reg_expect(ADDR_B_REPLAYS, 0, "B_REPLAYS after reserved types with NAK set");
     reg_expect(ADDR_B_SEQ, value, "B_SEQ_ERRORS after reserved types");
 
@@ -1231,12 +1231,20 @@ module vervet_flc_tb;
     drain(2000, "B timeout event");
   endtask
 
+  // A B flit of a reserved type, the one event of B_FORMAT_ERRORS
+  function automatic inject_t reserved_type(bit [1:0] kind);
+    inject_t e = error_at(0, 0, 0);
+    e.kind         = 3;
+    e.count        = 0;
+    e.extra_header = make_header(kind, 0, 6'd0, expander.expected_seq);
+    return e;
+  endfunction
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] status;
     bit [31:0] results [$];
     bit [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h1234_5678};
-    flit_t     body;
 
     // reset values
     foreach (register_map[k])
@@ -1314,11 +1322,9 @@ module vervet_flc_tb;
 
     // saturation
     reg_write_word(ADDR_B_FORMAT, 32'hFFFE);
-    for (int k = 0; k < 3; k++) begin
-      body = random_body(0);
-      body[8*126 +: 8] = 8'h80;
-      expander.push(body);
-    end
+    for (int k = 0; k < 3; k++)
+      expander.inject(reserved_type(2'b11));
+    expander.push_random(1);
     drain(2000, "format errors at saturation");
     reg_expect(ADDR_B_FORMAT, 32'hFFFF, "B_FORMAT_ERRORS saturates");
 
@@ -1337,9 +1343,7 @@ module vervet_flc_tb;
         reg_write_word(ADDR_B_FORMAT, 32'h0100);
         begin
           cycles(offset);
-          body = random_body(0);
-          body[8*124 +: 8] = 8'h01;
-          expander.push(body);
+          expander.inject(reserved_type(2'b00));
         end
       join
       drain(1000, "format error near a counter write");
@@ -2241,7 +2245,7 @@ module vervet_flc_tb;
     inject_t   e;
     bit [5:0]  s = host.next_seq;
     bit [31:0] crc_before;
-    int        splits_before = sb.splits[DIR_AB];
+    int        closes_before = sb.odd_closes[DIR_AB];
     int        received_before = expander.received_payload;
     int        naks_before = host.naks_received;
     int        timer_before = host.timer_replays;
@@ -2255,8 +2259,8 @@ module vervet_flc_tb;
     if (expander.received_payload - received_before != 7)
       check_fail($sformatf("odd half fails again: port B carried %0d flits for 6 A flits, expected 7",
                            expander.received_payload - received_before));
-    if (sb.splits[DIR_AB] - splits_before != 1)
-      check_fail($sformatf("odd half fails again: %0d odd-half closes, expected 1", sb.splits[DIR_AB] - splits_before));
+    if (sb.odd_closes[DIR_AB] - closes_before != 1)
+      check_fail($sformatf("odd half fails again: %0d odd-half closes, expected 1", sb.odd_closes[DIR_AB] - closes_before));
     if (host.naks_received - naks_before != 1)
       check_fail($sformatf("odd half fails again: %0d NAKs, expected 1", host.naks_received - naks_before));
     if (host.timer_replays - timer_before != 1)
