@@ -2563,11 +2563,29 @@ module vervet_flc_tb;
     finish_bench();
   end
 
-  task automatic finish_bench();
+  // Each test of a run starts with its own partners and scoreboard, so that
+  // no setting or count of an earlier test carries over
+  function automatic void fresh_partners();
+    sb       = new();
+    host     = new("port A", PORT_A, sb);
+    expander = new("port B", PORT_B, sb);
+    settle_partner(host);
+    settle_partner(expander);
+    if ($test$plusargs("trace")) begin
+      host.trace     = 1;
+      expander.trace = 1;
+    end
+  endfunction
+
+  function automatic void report_partners();
     $display("partners: A sent %0d new %0d replayed %0d NOP, received %0d payload %0d NOP; B sent %0d new %0d replayed %0d NOP, received %0d payload %0d NOP",
              host.sent_new, host.sent_replayed, host.sent_nops, host.received_payload, host.received_nops,
              expander.sent_new, expander.sent_replayed, expander.sent_nops, expander.received_payload,
              expander.received_nops);
+  endfunction
+
+  task automatic finish_bench();
+    report_partners();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -2592,18 +2610,14 @@ module vervet_flc_tb;
       end
     end
     init_tables();
-    sb       = new();
-    host     = new("port A", PORT_A, sb);
-    expander = new("port B", PORT_B, sb);
-    settle_partner(host);
-    settle_partner(expander);
-    if ($test$plusargs("trace")) begin
-      host.trace     = 1;
-      expander.trace = 1;
-    end
+    fresh_partners();
     check_vectors();
 
     foreach (tests[k]) begin
+      if (k > 0) begin
+        streams_on = 0;
+        fresh_partners();
+      end
       reset_block();
       $display("%0t TEST %s", $time, tests[k]);
       case (tests[k])
@@ -2624,6 +2638,8 @@ module vervet_flc_tb;
         default:             check_fail($sformatf("unknown test %s", tests[k]));
       endcase
       drain(10000, $sformatf("end of test %s", tests[k]));
+      if (k + 1 < tests.size())
+        report_partners();
     end
     finish_bench();
   end
