@@ -26,7 +26,7 @@ module flc_rx_std (
     output logic         flit_ready,
     output logic         flit_pending,
     output logic [2:0]   flit_slot,
-    output logic         flit_format_error,
+    output logic         flit_split,
     output logic [2:0]   flit_fix,
     output logic [23:0]  flit_fix_byte,
     output logic [23:0]  flit_fix_value,
@@ -245,7 +245,7 @@ module flc_rx_std (
     logic [2:0]  record_slot;
     logic        record_has_slot;
     logic        record_nop;
-    logic        record_format_error;
+    logic        record_split;
     logic        record_accept;
 
     logic        raw_header_valid;
@@ -253,7 +253,7 @@ module flc_rx_std (
     logic        raw_duplicate;
     logic        raw_overflow;
     logic        raw_seq_error;
-    logic        raw_format_error;
+    logic        raw_reserved;
 
     always_ff @(posedge clk) begin
         if (last_beat) begin
@@ -272,7 +272,7 @@ module flc_rx_std (
             raw_duplicate    <= 1'b0;
             raw_overflow     <= 1'b0;
             raw_seq_error    <= 1'b0;
-            raw_format_error <= 1'b0;
+            raw_reserved     <= 1'b0;
         end else begin
             done             <= last_beat;
             raw_header_valid <= last_beat && raw_pass && raw_outcome.use_header;
@@ -280,7 +280,7 @@ module flc_rx_std (
             raw_duplicate    <= last_beat && raw_pass && raw_outcome.duplicate;
             raw_overflow     <= last_beat && raw_pass && raw_outcome.overflow;
             raw_seq_error    <= last_beat && raw_pass && raw_outcome.seq_error;
-            raw_format_error <= last_beat && raw_pass && (raw_outcome.reserved || (raw_outcome.accept && (slot7_tail != 32'd0)));
+            raw_reserved     <= last_beat && raw_pass && raw_outcome.reserved;
         end
     end
 
@@ -371,11 +371,14 @@ module flc_rx_std (
         end
     end
 
+    // A flit with data in slot 7 bytes 12-15 is split into two A flits.
+    // A held flit is tested on its corrected bytes, which are the ones
+    // forwarded if its verdict passes.
     always_ff @(posedge clk) begin
         if (last_beat) begin
-            record_format_error <= (slot7_tail != 32'd0);
+            record_split <= (slot7_tail != 32'd0);
         end else if (locate_valid) begin
-            record_format_error <= ((slot7_tail ^ slot7_fix) != 32'd0);
+            record_split <= ((slot7_tail ^ slot7_fix) != 32'd0);
         end
     end
 
@@ -432,10 +435,10 @@ module flc_rx_std (
     // ===============================================================
 
     // Flits that are forwarded or wait for their verdict, in arrival
-    // order, with the select data of each: staging slot, slot 7 format
-    // error and the correction of each interleave
+    // order, with the select data of each: staging slot, split flag and
+    // the correction of each interleave
     logic [7:0][2:0]  queue_slot;
-    logic [7:0]       queue_format_error;
+    logic [7:0]       queue_split;
     logic [7:0][2:0]  queue_fix;
     logic [7:0][23:0] queue_fix_byte;
     logic [7:0][23:0] queue_fix_value;
@@ -466,7 +469,7 @@ module flc_rx_std (
         end
         if (push) begin
             queue_slot[queue_tail]         <= record_slot;
-            queue_format_error[queue_tail] <= record_format_error;
+            queue_split[queue_tail]        <= record_split;
         end
     end
 
@@ -495,7 +498,7 @@ module flc_rx_std (
     end
 
     assign flit_slot         = queue_slot[queue_head];
-    assign flit_format_error = queue_format_error[queue_head];
+    assign flit_split        = queue_split[queue_head];
     assign flit_fix          = queue_fix[queue_head];
     assign flit_fix_byte     = queue_fix_byte[queue_head];
     assign flit_fix_value    = queue_fix_value[queue_head];
@@ -564,8 +567,7 @@ module flc_rx_std (
     assign event_corrected    = verdict_pass && held_outcome_q.accept;
     assign event_overflow     = raw_overflow || (verdict_pass && held_outcome_q.overflow);
     assign event_seq_error    = raw_seq_error || (verdict_pass && held_outcome_q.seq_error);
-    assign event_format_error = raw_format_error
-                                || (verdict_pass && (held_outcome_q.reserved || (held_outcome_q.accept && record_format_error)));
+    assign event_format_error = raw_reserved || (verdict_pass && held_outcome_q.reserved);
 
     // The gate enable counts every flit, NOP flits included, while the
     // egress NOP rule counts only flits that can be forwarded.

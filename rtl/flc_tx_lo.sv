@@ -18,7 +18,7 @@ module flc_tx_lo (
     input  logic         flit_ready,
     input  logic         flit_pending,
     input  logic [2:0]   flit_slot,
-    input  logic         flit_format_error,
+    input  logic         flit_split,
     input  logic [2:0]   flit_fix,
     input  logic [23:0]  flit_fix_byte,
     input  logic [23:0]  flit_fix_value,
@@ -143,7 +143,9 @@ module flc_tx_lo (
     logic       issue_replay;
     logic [2:0] issue_slot;
     logic [5:0] issue_seq;
+    logic       issue_first;
     logic       speculative;
+    logic       split_second;
 
     logic       rd_valid;
     logic [2:0] rd_beat;
@@ -164,6 +166,7 @@ module flc_tx_lo (
     logic       start_replay;
     logic       start_forward;
     logic       start_nop;
+    logic       start_first;
     logic       start;
     logic       cancel;
     logic       issue;
@@ -171,6 +174,7 @@ module flc_tx_lo (
     logic       issue_staged_now;
     logic       issue_replay_now;
     logic [2:0] issue_slot_now;
+    logic       issue_first_now;
     logic [4:0] issue_row_seq;
 
     assign in_flight = {2'b00, rd_valid} + {2'b00, e1_valid} + {1'b0, fifo_count} + {2'b00, o_valid};
@@ -192,6 +196,10 @@ module flc_tx_lo (
                            && (!ingress_busy || (flit_ready && retry_full));
     assign start         = start_replay || start_forward || start_nop;
 
+    // A split flit leaves as two A flits from one staging slot. The head
+    // stays in the queue until the second one starts.
+    assign start_first = start_forward && flit_split && !split_second;
+
     assign cancel = speculative && verdict_valid && !verdict_accept;
     assign issue  = (start || (issue_active && credit)) && !cancel;
 
@@ -199,6 +207,7 @@ module flc_tx_lo (
     assign issue_staged_now = start ? start_forward : issue_staged;
     assign issue_replay_now = start ? start_replay : issue_replay;
     assign issue_slot_now   = start ? flit_slot : issue_slot;
+    assign issue_first_now  = start ? start_first : issue_first;
     assign issue_row_seq    = start ? replay_seq[4:0] : issue_seq[4:0];
 
     always_ff @(posedge clk) begin
@@ -209,6 +218,7 @@ module flc_tx_lo (
             issue_replay <= 1'b0;
             issue_slot   <= 3'd0;
             issue_seq    <= 6'd0;
+            issue_first  <= 1'b0;
         end else begin
             if (cancel) begin
                 issue_active <= 1'b0;
@@ -221,6 +231,7 @@ module flc_tx_lo (
                 issue_replay <= start_replay;
                 issue_slot   <= flit_slot;
                 issue_seq    <= replay_seq;
+                issue_first  <= start_first;
             end
         end
     end
@@ -235,14 +246,24 @@ module flc_tx_lo (
         end
     end
 
-    assign flit_taken  = start_forward;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            split_second <= 1'b0;
+        end else if (cancel) begin
+            split_second <= 1'b0;
+        end else if (start_forward) begin
+            split_second <= start_first;
+        end
+    end
+
+    assign flit_taken  = start_forward && !start_first;
     assign replay_flit = start_replay;
 
     assign stage_read_enable = issue && issue_staged_now;
     assign stage_read_row    = {issue_slot_now, issue_beat_now};
 
-    // The slot is free once its last row has been read
-    assign slot_release = issue && issue_staged_now && (issue_beat_now == 3'd7);
+    // The slot is free once its last row has been read for its last A flit
+    assign slot_release = issue && issue_staged_now && (issue_beat_now == 3'd7) && !issue_first_now;
     assign release_slot = issue_slot_now;
 
     // ===============================================================
@@ -252,15 +273,18 @@ module flc_tx_lo (
     logic [2:0]  select_fix;
     logic [23:0] select_byte;
     logic [23:0] select_value;
-    logic        select_format_error;
+    logic        select_first;
+    logic        select_second;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            select_fix          <= 3'd0;
-            select_format_error <= 1'b0;
+            select_fix    <= 3'd0;
+            select_first  <= 1'b0;
+            select_second <= 1'b0;
         end else if (start) begin
-            select_fix          <= start_forward ? flit_fix : 3'd0;
-            select_format_error <= start_forward && flit_format_error;
+            select_fix    <= start_forward ? flit_fix : 3'd0;
+            select_first  <= start_first;
+            select_second <= start_forward && split_second;
         end
     end
 
@@ -327,19 +351,31 @@ module flc_tx_lo (
 
     assign mapped_row = rd_beat[2] ? {corrected_row[239:0], carry} : corrected_row;
 
-    // Slot 7 is emptied on a format error: A bytes 112-121 (beat 3
-    // bytes 16-25) and 128-129 (beat 4 bytes 0-1). The half 0 CRC field
-    // is cleared here, so that E2 and a replay find it zero.
+    // Split flit: the first A flit keeps slots 0-6 (beats 0-3 up to A
+    // byte 111), the second takes B slot 7 into A slot 6 (beat 3 bytes
+    // 0-15) and slots 8-14 with the credit field. Slot 7 is empty in both.
+    // The half 0 CRC field is cleared here, so that E2 and a replay find
+    // it zero.
+    logic blank_row;
+
+    assign blank_row = (select_first && rd_beat[2]) || (select_second && (rd_beat < 3'd3));
+
     always_comb begin
         masked_row = mapped_row;
         if (rd_beat == 3'd3) begin
             masked_row[255:208] = 48'd0;
         end
-        if (select_format_error && (rd_beat == 3'd3)) begin
+        if ((select_first || select_second) && (rd_beat == 3'd3)) begin
             masked_row[207:128] = 80'd0;
         end
-        if (select_format_error && (rd_beat == 3'd4)) begin
+        if (select_second && (rd_beat == 3'd3)) begin
+            masked_row[127:0] = corrected_row[255:128];
+        end
+        if (select_second && (rd_beat == 3'd4)) begin
             masked_row[15:0] = 16'd0;
+        end
+        if (blank_row) begin
+            masked_row = 256'd0;
         end
     end
 

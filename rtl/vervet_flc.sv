@@ -393,7 +393,7 @@ module vervet_flc (
     logic         ba_flit_ready;
     logic         ba_flit_pending;
     logic [2:0]   ba_flit_slot;
-    logic         ba_flit_format_error;
+    logic         ba_flit_split;
     logic [2:0]   ba_flit_fix;
     logic [23:0]  ba_flit_fix_byte;
     logic [23:0]  ba_flit_fix_value;
@@ -429,7 +429,7 @@ module vervet_flc (
         .flit_ready         (ba_flit_ready),
         .flit_pending       (ba_flit_pending),
         .flit_slot          (ba_flit_slot),
-        .flit_format_error  (ba_flit_format_error),
+        .flit_split         (ba_flit_split),
         .flit_fix           (ba_flit_fix),
         .flit_fix_byte      (ba_flit_fix_byte),
         .flit_fix_value     (ba_flit_fix_value),
@@ -470,7 +470,7 @@ module vervet_flc (
         .flit_ready         (ba_flit_ready),
         .flit_pending       (ba_flit_pending),
         .flit_slot          (ba_flit_slot),
-        .flit_format_error  (ba_flit_format_error),
+        .flit_split         (ba_flit_split),
         .flit_fix           (ba_flit_fix),
         .flit_fix_byte      (ba_flit_fix_byte),
         .flit_fix_value     (ba_flit_fix_value),
