@@ -459,6 +459,12 @@ package flc_tb_pkg;
   localparam int SPLIT_SECOND = 2;
 
   typedef struct {
+    bit [5:0] seq;
+    int       part;
+    longint   latency;
+  } latency_note_t;
+
+  typedef struct {
     flit_t    full;
     bit [5:0] seq;
     int       part;
@@ -490,6 +496,11 @@ package flc_tb_pkg;
     int       seq_errors_open [2];
     longint   odd_fail_beat0 [2];
     bit [5:0] odd_fail_seq [2];
+
+    // B to A flits in delivery order: the latency of each clean part, and
+    // the beat 0 of the B sending that the block took
+    latency_note_t latency_log [$];
+    longint        accepted_beat0 [$];
 
     function new();
       reset();
@@ -611,6 +622,7 @@ package flc_tb_pkg;
       if (!e.clean)
         return;
       if (d == DIR_BA) begin
+        latency_log.push_back('{e.seq, e.part, latency});
         part_latency_count[e.part]++;
         if (latency > part_latency_max[e.part])
           part_latency_max[e.part] = latency;
@@ -650,6 +662,8 @@ package flc_tb_pkg;
           void'(check_a_slots($sformatf("%s payload for B seq %0d%s", where, e.seq, part_name), body, e.full));
         if (body == e.full && e.part != SPLIT_FIRST)
           delivered[d]++;
+        if (body == e.full && e.part != SPLIT_SECOND)
+          accepted_beat0.push_back(e.source_beat0);
         void'(pending[d].pop_front());
         return;
       end
@@ -729,6 +743,7 @@ package flc_tb_pkg;
     int  tx_rate        = 1;
     int  tx_phase       = 0;
     int  gap            = 0;
+    int  next_gap       = 0;
     bit  paused         = 0;
     bit  nop_enable     = 1;
     int  window         = 32;
@@ -1280,7 +1295,8 @@ package flc_tb_pkg;
       tx_beat++;
       if (tx_beat >= tx_end) begin
         tx_busy   = 0;
-        gap_count = gap;
+        gap_count = gap + next_gap;
+        next_gap  = 0;
       end
     endfunction
   endclass

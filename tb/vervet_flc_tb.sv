@@ -19,6 +19,9 @@ module vervet_flc_tb;
   localparam int A_ACK_WINDOW     = 240;
   localparam int B_ACK_WINDOW     = 235;
   localparam int SYNC_CYCLES      = 2;
+  localparam int BA_LATENCY       = 15;
+  localparam int SPLIT_LAG        = 8;
+  localparam int MOVED_LATENCY    = BA_LATENCY + SPLIT_LAG;
 
   localparam bit [31:0] ID_VALUE  = 32'h464C4301;
 
@@ -1763,6 +1766,570 @@ module vervet_flc_tb;
     reg_expect(ADDR_B_CORRECTED, 0, "B_CORRECTED after a split flit");
   endtask
 
+  // Slot 7 bytes 12-15 of a random B flit, each zero or not at random,
+  // with at least one non-zero
+  function automatic flit_t split_body();
+    flit_t body = random_body(0);
+    for (int j = 124; j < 128; j++)
+      if ($urandom_range(1, 0))
+        body[8*j +: 8] = 8'($urandom_range(255, 1));
+    if (body[8*124 +: 32] == 0)
+      body[8*$urandom_range(127, 124) +: 8] = 8'($urandom_range(255, 1));
+    return body;
+  endfunction
+
+  function automatic longint nth_payload_beat0(flit_note_t log [$], int n);
+    foreach (log[k])
+      if (log[k].kind == TYPE_PAYLOAD) begin
+        if (n == 0)
+          return log[k].beat0;
+        n--;
+      end
+    return -1;
+  endfunction
+
+  function automatic int count_kind_between(flit_note_t log [$], bit [1:0] kind, longint first, longint last);
+    int n = 0;
+    foreach (log[k])
+      if (log[k].kind == kind && log[k].beat0 > first && log[k].beat0 < last)
+        n++;
+    return n;
+  endfunction
+
+  // Port A beats of payload flits that begin in [first, last)
+  function automatic longint payload_beats(flit_note_t log [$], longint first, longint last);
+    longint n = 0;
+    foreach (log[k])
+      if (log[k].kind == TYPE_PAYLOAD && !log[k].lost && log[k].beat0 >= first && log[k].beat0 < last)
+        n += 8;
+    return n;
+  endfunction
+
+  // Beats of B flits that the block took, by the beat 0 of the sending taken
+  function automatic longint accepted_beats(longint first, longint last);
+    longint n = 0;
+    foreach (sb.accepted_beat0[k])
+      if (sb.accepted_beat0[k] >= first && sb.accepted_beat0[k] < last)
+        n += 8;
+    return n;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test: moved slots with only NOP flits behind them
+  // ------------------------------------------------------------------
+
+  task automatic test_split_strand();
+    flit_t    body = split_body();
+    bit [5:0] first;
+    longint   first_start;
+    longint   second_start;
+    longint   window_first;
+    int       nops_after;
+    int       waited = 0;
+
+    host.expect_clean     = 1;
+    expander.expect_clean = 1;
+    host.stall_max        = 0;
+    sb.clear_part_latency();
+
+    // port A at full rate, port B quiet apart from its ack NOPs
+    host.push_random(150);
+    cycles(200);
+    host.rx_log.delete();
+    first = host.expected_seq;
+    window_first = cycle + 100;
+    expander.count_from = window_first;
+    expander.count_to   = window_first + 600;
+    expander.push(body);
+    expander.nop_at     = cycle + 4;
+    expander.nop_period = 8;
+    expander.nop_until  = cycle + 800;
+    while (count_seq(host.rx_log, first + 6'd1) == 0 && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(600);
+    drain(3000, "split flit with NOP flits behind it");
+    expander.nop_at = -1;
+
+    first_start  = first_beat0(host.rx_log, first);
+    second_start = first_beat0(host.rx_log, first + 6'd1);
+    nops_after   = count_kind_between(host.rx_log, TYPE_NOP, second_start, cycle);
+    $display("split strand: first A flit %0d cycles, moved slots %0d cycles after B beat 0, %0d port A NOPs after them",
+             sb.part_latency_max[SPLIT_FIRST], sb.part_latency_max[SPLIT_SECOND], nops_after);
+    if (first_start < 0 || second_start < 0) begin
+      check_fail("split strand: the two A flits of the split flit did not both reach port A");
+      return;
+    end
+    if (sb.part_latency_count[SPLIT_SECOND] != 1 || sb.part_latency_max[SPLIT_SECOND] > MOVED_LATENCY)
+      check_fail($sformatf("split strand: the moved slots reached port A %0d cycles after B beat 0, bound %0d",
+                           sb.part_latency_max[SPLIT_SECOND], MOVED_LATENCY));
+    if (sb.part_latency_max[SPLIT_FIRST] > BA_LATENCY_LIMIT)
+      check_fail($sformatf("split strand: first A flit %0d cycles after B beat 0, limit %0d",
+                           sb.part_latency_max[SPLIT_FIRST], BA_LATENCY_LIMIT));
+    if (count_kind_between(host.rx_log, TYPE_NOP, first_start, second_start) != 0)
+      check_fail("split strand: port A sent a NOP between the two A flits of the split flit");
+    if (nops_after == 0)
+      check_fail("split strand: port A sent no NOP with its acks after the split flit");
+    if (host.stall_max != 0)
+      check_fail($sformatf("split strand: the port A partner waited %0d cycles on a full window", host.stall_max));
+    if (expander.counted_beats * 1000 / 600 < 1000)
+      check_fail($sformatf("split strand: A to B throughput %0d beats per 1000 cycles", expander.counted_beats * 1000 / 600));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: corrected bytes in the slots that move
+  // ------------------------------------------------------------------
+
+  // One correctable byte in each moved slot (B slot 7, slots 8 to 14 and
+  // the credit field), three to a flit in three interleaves. Each split
+  // flit is followed at once by a flit with a correction of its own, whose
+  // verdict comes while the second A flit is being built. Then flits in
+  // which the correction makes or unmakes the split.
+  task automatic test_split_fix();
+    int       region_first [9] = '{112, 128, 144, 160, 176, 192, 208, 224, 240};
+    int       region_size [9]  = '{16, 16, 16, 16, 16, 16, 16, 16, 2};
+    int       region;
+    int       first;
+    int       count;
+    int       location;
+    bit [5:0] s;
+    int       flits = 0;
+    int       corrected = 0;
+    int       a_flits = 0;
+    int       received = host.received_payload;
+    inject_t  e;
+    flit_t    body;
+
+    for (int round = 1; round <= 2; round++) begin
+      for (int group = 0; group < 3; group++) begin
+        s = expander.next_seq + 6'(expander.queue.size());
+        e = error_at(s, 0, 0);
+        e.count = 0;
+        for (int k = 0; k < 3; k++) begin
+          region = 3 * group + k;
+          first  = (round == 1 && region == 0) ? 124 : region_first[region];
+          count  = (round == 1 && region == 0) ? 4 : region_size[region];
+          do
+            location = first + $urandom_range(count - 1, 0);
+          while (location % 3 != (region + round) % 3);
+          e.location[e.count] = location;
+          e.value[e.count]    = 8'($urandom_range(255, 1));
+          e.count++;
+        end
+        expander.inject(e);
+        expander.push(split_body());
+        expander.inject(error_at(s + 6'd1, $urandom_range(241, 2), 8'($urandom_range(255, 1))));
+        expander.push_random(1);
+        flits     += 2;
+        corrected += 2;
+        a_flits   += 3;
+
+        // two split flits in a row leave a lag of 16 cycles, well within staging
+        if (group % 2 == 1)
+          drain(2000, "corrected bytes in moved slots");
+      end
+    end
+    drain(2000, "corrected bytes in moved slots");
+    s = expander.next_seq;
+
+    // the split is made by the correction: byte 126, then byte 127 with a
+    // byte of slot 12 in another interleave
+    body = random_body(0);
+    body[8*126 +: 8] = 8'h5A;
+    expander.inject(error_at(s, 126, 8'h5A));
+    expander.push(body);
+    body = random_body(0);
+    body[8*127 +: 8] = 8'h01;
+    e = error_at(s + 6'd1, 127, 8'h01);
+    e.count       = 2;
+    e.location[1] = 194;
+    e.value[1]    = 8'hE7;
+    expander.inject(e);
+    expander.push(body);
+
+    // the split is undone by the correction: byte 125, then byte 124 with a
+    // byte of the credit field in another interleave
+    expander.inject(error_at(s + 6'd2, 125, 8'h81));
+    expander.push_random(1);
+    e = error_at(s + 6'd3, 124, 8'h10);
+    e.count       = 2;
+    e.location[1] = 240;
+    e.value[1]    = 8'h4B;
+    expander.inject(e);
+    expander.push_random(1);
+    flits     += 4;
+    corrected += 4;
+    a_flits   += 6;
+
+    drain(4000, "corrections that make or unmake a split");
+    if (host.received_payload - received != a_flits)
+      check_fail($sformatf("split fix: port A carried %0d payload flits for %0d B flits, expected %0d",
+                           host.received_payload - received, flits, a_flits));
+    reg_expect(ADDR_B_CORRECTED, corrected, "B_CORRECTED after corrected split flits");
+    reg_expect(ADDR_B_CRC, 0, "B_CRC_ERRORS after corrected split flits");
+    reg_expect(ADDR_B_FORMAT, 0, "B_FORMAT_ERRORS after corrected split flits");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: one split flit in a full-rate burst
+  // ------------------------------------------------------------------
+
+  task automatic test_split_burst();
+    int       ahead = 16;
+    int       behind = 150;
+    int       later = 20;
+    longint   window_first;
+    longint   window_last;
+    longint   b_rate;
+    longint   a_rate;
+    longint   latency;
+    longint   behind_max = 0;
+    int       sent;
+    int       waited = 0;
+
+    host.ack_delay        = A_ACK_WINDOW - 7;
+    expander.ack_delay    = B_ACK_WINDOW - 7;
+    host.expect_clean     = 1;
+    expander.expect_clean = 1;
+    host.push_random(ahead + behind + later + 16);
+    expander.push_random(ahead);
+    expander.push(split_body());
+    expander.push_random(behind + later);
+
+    // one gap of eight cycles after the last flit behind the split flit
+    while (expander.sent_new < ahead + 1 + behind && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    expander.next_gap = 8;
+    drain(6000, "split flit in a full-rate burst");
+
+    // rates from the ninth B flit to the end of the last flit before the gap
+    window_first = nth_payload_beat0(expander.tx_log, 8);
+    window_last  = nth_payload_beat0(expander.tx_log, ahead + behind) + 8;
+    b_rate = accepted_beats(window_first, window_last) * 1000 / (window_last - window_first);
+    a_rate = payload_beats(host.rx_log, window_first + BA_LATENCY, window_last + BA_LATENCY) * 1000 /
+             (window_last - window_first);
+
+    // latency of each flit in B order
+    if (sb.latency_log.size() != ahead + 2 + behind + later)
+      check_fail($sformatf("split burst: %0d port A flits measured, expected %0d", sb.latency_log.size(),
+                           ahead + 2 + behind + later));
+    foreach (sb.latency_log[k]) begin
+      latency = sb.latency_log[k].latency;
+      if (k < ahead && latency != BA_LATENCY)
+        check_fail($sformatf("split burst: flit %0d ahead of the split flit took %0d cycles, expected %0d", k,
+                             latency, BA_LATENCY));
+      else if (k == ahead && (sb.latency_log[k].part != SPLIT_FIRST || latency != BA_LATENCY))
+        check_fail($sformatf("split burst: first A flit of the split flit took %0d cycles, expected %0d",
+                             latency, BA_LATENCY));
+      else if (k == ahead + 1 && (sb.latency_log[k].part != SPLIT_SECOND || latency != MOVED_LATENCY))
+        check_fail($sformatf("split burst: moved slots took %0d cycles, expected %0d", latency, MOVED_LATENCY));
+      else if (k > ahead + 1 && k < ahead + 2 + behind) begin
+        if (latency > behind_max)
+          behind_max = latency;
+        if (latency != BA_LATENCY + SPLIT_LAG)
+          check_fail($sformatf("split burst: flit %0d behind the split flit took %0d cycles, expected %0d",
+                               k - ahead - 1, latency, BA_LATENCY + SPLIT_LAG));
+      end
+      else if (k >= ahead + 2 + behind && latency != BA_LATENCY)
+        check_fail($sformatf("split burst: flit %0d after the gap of eight cycles took %0d cycles, expected %0d (lag cleared)",
+                             k - ahead - 2 - behind, latency, BA_LATENCY));
+    end
+
+    $display("FIGURE split_b_beats_per_kcycle %0d", b_rate);
+    $display("FIGURE split_a_beats_per_kcycle %0d", a_rate);
+    $display("FIGURE split_first_latency_cycles %0d", sb.part_latency_max[SPLIT_FIRST]);
+    $display("FIGURE split_moved_latency_cycles %0d", sb.part_latency_max[SPLIT_SECOND]);
+    $display("FIGURE split_behind_latency_cycles %0d", behind_max);
+    if (b_rate < 1000)
+      check_fail($sformatf("split burst: port B took %0d beats per 1000 cycles, expected 1000", b_rate));
+    if (a_rate < 1000)
+      check_fail($sformatf("split burst: port A sent %0d beats per 1000 cycles, expected 1000", a_rate));
+
+    // two gaps of four cycles clear the lag in two steps
+    sb.latency_log.delete();
+    sent = expander.sent_new;
+    expander.push(split_body());
+    expander.push_random(15);
+    for (int step = 1; step <= 2; step++) begin
+      waited = 0;
+      while (expander.sent_new < sent + 1 + 5 * step && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      expander.next_gap = 4;
+    end
+    drain(3000, "split flit with gaps of four cycles behind it");
+    if (sb.latency_log.size() != 17)
+      check_fail($sformatf("split burst: %0d port A flits measured with gaps of four cycles, expected 17",
+                           sb.latency_log.size()));
+    foreach (sb.latency_log[k]) begin
+      latency = (k == 0) ? BA_LATENCY : (k == 1) ? MOVED_LATENCY : BA_LATENCY + SPLIT_LAG - 4 * ((k - 2) / 5);
+      if (sb.latency_log[k].latency != latency)
+        check_fail($sformatf("split burst: port A flit %0d after a split flit and gaps of four cycles took %0d cycles, expected %0d",
+                             k, sb.latency_log[k].latency, latency));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: every B flit split
+  // ------------------------------------------------------------------
+
+  task automatic test_split_all();
+    longint    window_first;
+    longint    window_last;
+    longint    ab_rate;
+    longint    b_rate;
+    longint    a_rate;
+    bit [31:0] value;
+
+    host.ack_delay     = A_ACK_WINDOW - 7;
+    expander.ack_delay = B_ACK_WINDOW - 7;
+    host.expect_clean  = 1;
+    window_first = cycle + 400;
+    window_last  = window_first + 2400;
+    expander.count_from = window_first;
+    expander.count_to   = window_last;
+    host.count_from     = window_first;
+    host.count_to       = window_last;
+    host.push_random(400);
+    for (int k = 0; k < 240; k++)
+      expander.push(split_body());
+    drain(12000, "every B flit split");
+
+    ab_rate = expander.counted_beats * 1000 / (window_last - window_first);
+    a_rate  = host.counted_beats * 1000 / (window_last - window_first);
+    b_rate  = accepted_beats(window_first, window_last) * 1000 / (window_last - window_first);
+    $display("FIGURE split_all_b_beats_per_kcycle %0d", b_rate);
+    $display("split all: A to B %0d beats per 1000 cycles, port A sent %0d, %0d split flits", ab_rate, a_rate,
+             sb.split_flits);
+    if (ab_rate < 1000)
+      check_fail($sformatf("split all: A to B throughput %0d beats per 1000 cycles, target 1000", ab_rate));
+    if (sb.split_flits != 240)
+      check_fail($sformatf("split all: %0d split flits sent, expected 240", sb.split_flits));
+    reg_read(ADDR_B_OVERFLOWS, value);
+    if (value == 0)
+      check_fail("split all: B_OVERFLOWS did not count although port A carries half of port B's rate");
+    reg_expect(ADDR_B_CRC, 0, "B_CRC_ERRORS with every B flit split");
+    reg_expect(ADDR_B_FORMAT, 0, "B_FORMAT_ERRORS with every B flit split");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: errors around a split flit
+  // ------------------------------------------------------------------
+
+  // The first A flit of the next split flit has begun on port A
+  task automatic wait_split_first(bit [5:0] seq, string what);
+    int waited = 0;
+    while (!(host.rx_active && host.rx_beat >= 1 && host.rx_flit[8:3] == seq && host.rx_payload)) begin
+      cycles(1);
+      if (++waited > 1000) begin
+        check_fail($sformatf("%s: the first A flit (seq %0d) never began", what, seq));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_split_errors();
+    bit [5:0]  s;
+    bit [5:0]  a;
+    bit [31:0] crc_before;
+    bit [31:0] replays_before;
+    int        received;
+    int        naks_before;
+    int        waited;
+    inject_t   e;
+
+    // a later B flit fails its CRC while the second A flit waits
+    sb.clear_part_latency();
+    reg_read(ADDR_B_CRC, crc_before);
+    naks_before = expander.naks_received;
+    s = expander.next_seq;
+    expander.push_random(2);
+    expander.push(split_body());
+    expander.inject(double_error(s + 6'd3, 2, 241, -1, 0));
+    expander.push_random(4);
+    drain(3000, "B CRC failure behind a split flit");
+    reg_expect(ADDR_B_CRC, crc_before + 1, "B_CRC_ERRORS after a failure behind a split flit");
+    if (expander.naks_received - naks_before != 1)
+      check_fail($sformatf("split errors: %0d NAKs for one B flit lost behind a split flit", expander.naks_received - naks_before));
+    if (sb.part_latency_max[SPLIT_FIRST] != BA_LATENCY || sb.part_latency_max[SPLIT_SECOND] != MOVED_LATENCY)
+      check_fail($sformatf("split errors: with a CRC failure behind it the split flit took %0d and %0d cycles, expected %0d and %0d",
+                           sb.part_latency_max[SPLIT_FIRST], sb.part_latency_max[SPLIT_SECOND], BA_LATENCY,
+                           MOVED_LATENCY));
+
+    // a port A NAK while the second A flit waits on a full retry buffer: the
+    // first A flit is the 32nd unacknowledged, and the partner NAKs it
+    reg_read(ADDR_A_REPLAYS, replays_before);
+    a = host.expected_seq;
+    host.rx_log.delete();
+    host.ack_hold_until = cycle + 100000;
+    expander.push_random(31);
+    expander.push(split_body());
+    expander.push_random(2);
+    waited = 0;
+    while (host.expected_seq != a + 6'd31 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    host.nak_requests = 1;
+    waited = 0;
+    while (count_seq(host.rx_log, a + 6'd32) == 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    host.ack_hold_until = 0;
+    drain(4000, "port A NAK while the second A flit waits");
+    if (count_seq(host.rx_log, a + 6'd31) != 2 || count_seq(host.rx_log, a + 6'd32) != 1)
+      check_fail($sformatf("split errors: A seq %0d sent %0d times and seq %0d %0d times, expected the NAKed first A flit twice and the second once",
+                           a + 6'd31, count_seq(host.rx_log, a + 6'd31), a + 6'd32, count_seq(host.rx_log, a + 6'd32)));
+    else if (first_beat0(host.rx_log, a + 6'd32) < last_beat0(host.rx_log, a + 6'd31))
+      check_fail("split errors: the second A flit left ahead of the replay of the first");
+    reg_expect(ADDR_A_REPLAYS, replays_before + 1, "A_REPLAYS after a NAK between the two A flits");
+
+    // a pclk reset while the second A flit waits
+    for (int phase = 0; phase < 8; phase++) begin
+      a = host.expected_seq;
+      expander.push(split_body());
+      expander.push_random(2);
+      wait_split_first(a, "pclk reset during a split flit");
+      cycles(phase);
+      pclk_reset_pulse(10, 0, 0);
+      received = host.received_payload;
+      expander.push(split_body());
+      expander.push_random(3);
+      host.push_random(3);
+      drain(3000, $sformatf("traffic after a pclk reset %0d cycles into a split flit", phase));
+      if (host.received_payload - received != 5)
+        check_fail($sformatf("split errors: after a pclk reset %0d cycles into a split flit, port A carried %0d flits, expected 5",
+                             phase, host.received_payload - received));
+    end
+
+    // the split flit is lost: uncorrectable, a false correction that the
+    // CRC rejects, and cut short by the next rx_start after four beats
+    for (int trial = 0; trial < 3; trial++) begin
+      reg_read(ADDR_B_CRC, crc_before);
+      received = host.received_payload;
+      s = expander.next_seq;
+      expander.push_random(1);
+      expander.push(split_body());
+      if (trial == 0) begin
+        expander.inject(double_error(s + 6'd1, 2, 241, -1, 0));
+      end
+      else if (trial == 1) begin
+        expander.inject(double_error(s + 6'd1, 2, 241, 2, 249));
+      end
+      else begin
+        e = error_at(s + 6'd1, 0, 0);
+        e.count     = 0;
+        e.cut_after = 4;
+        expander.inject(e);
+      end
+      expander.push_random(2);
+      drain(3000, $sformatf("split flit lost, trial %0d", trial));
+      reg_expect(ADDR_B_CRC, crc_before + 1, $sformatf("B_CRC_ERRORS after a lost split flit, trial %0d", trial));
+      if (host.received_payload - received != 5)
+        check_fail($sformatf("split errors: a lost split flit and its replay gave %0d port A flits, expected 5 (trial %0d)",
+                             host.received_payload - received, trial));
+    end
+    reg_expect(ADDR_B_FORMAT, 0, "B_FORMAT_ERRORS after errors around split flits");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: port A stalled during a split flit
+  // ------------------------------------------------------------------
+
+  // Port A stops taking beats at each beat of a split flit's two A flits
+  // while port B sends at full rate. The slot must stay in use until the
+  // second A flit's last row has been read, so a B flit that arrives
+  // meanwhile finds staging full and its rows are not overwritten.
+  task automatic test_split_stall();
+    bit [31:0] overflows_before;
+    bit [31:0] overflows_after;
+    bit [5:0]  a;
+
+    for (int phase = 0; phase < 18; phase++) begin
+      reg_read(ADDR_B_OVERFLOWS, overflows_before);
+      a = host.expected_seq + 6'd3;
+      expander.push_random(3);
+      expander.push(split_body());
+      expander.push_random(24);
+      wait_split_first(a, "port A stall in a split flit");
+      cycles(phase);
+      host.ready_off = 1;
+      cycles(120);
+      host.ready_off = 0;
+      drain(4000, $sformatf("port A stalled %0d cycles into a split flit", phase));
+      reg_read(ADDR_B_OVERFLOWS, overflows_after);
+      if (overflows_after == overflows_before)
+        check_fail($sformatf("port A stalled %0d cycles into a split flit: B to A staging never filled", phase));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Test: random mix
+  // ------------------------------------------------------------------
+
+  // A random error for one flit: one correctable byte, up to three in
+  // separate interleaves, or two in one interleave. Header bytes are left
+  // alone, since a raw NOP type costs the flit its slot.
+  function automatic bit random_error(bit [5:0] seq, bit layout_a, output inject_t e);
+    int draw = $urandom_range(99, 0);
+    e = error_at(seq, 0, 0);
+    e.count = 0;
+    if (draw < 55)
+      return 0;
+    if (draw < 92) begin
+      for (int i = 0; i < 3; i++)
+        if (i == 0 || draw >= 80) begin
+          e.location[e.count] = 3 * $urandom_range(82, 1) + i;
+          e.value[e.count]    = 8'($urandom_range(255, 1));
+          e.count++;
+        end
+      return 1;
+    end
+    e = layout_a ? double_error(seq, 2, 243, -1, 0) : double_error(seq, 2, 241, -1, 0);
+    return 1;
+  endfunction
+
+  task automatic test_split_random();
+    inject_t e;
+    int      splits = 0;
+
+    host.timeout     = 400;
+    expander.timeout = 400;
+    for (int segment = 0; segment < 6; segment++) begin
+      expander.gap        = (segment % 3 == 2) ? $urandom_range(8, 0) : 0;
+      host.ready_rate     = (segment == 4) ? 2 : 1;
+      expander.ready_rate = (segment == 5) ? 2 : 1;
+      for (int k = 0; k < 40; k++) begin
+        if (random_error(host.next_seq + 6'(host.queue.size()), 1, e))
+          host.inject(e);
+        host.push_random(1);
+        if (random_error(expander.next_seq + 6'(expander.queue.size()), 0, e))
+          expander.inject(e);
+        if ($urandom_range(99, 0) < 40) begin
+          expander.push(split_body());
+          splits++;
+        end
+        else begin
+          expander.push_random(1);
+        end
+      end
+      drain(8000, $sformatf("random mix, segment %0d", segment));
+    end
+    host.ready_rate     = 1;
+    expander.ready_rate = 1;
+    expander.gap        = 0;
+    $display("split random: %0d split flits among %0d B flits, %0d delivered whole or split", splits,
+             expander.sent_new, sb.delivered[DIR_BA]);
+    if (sb.delivered[DIR_BA] != 240)
+      check_fail($sformatf("split random: %0d B flits delivered, expected 240", sb.delivered[DIR_BA]));
+    reg_expect(ADDR_B_FORMAT, 0, "B_FORMAT_ERRORS after the random mix");
+  endtask
+
   // ------------------------------------------------------------------
   // Directed tests from the protocol models
   // ------------------------------------------------------------------
@@ -2555,12 +3122,21 @@ module vervet_flc_tb;
   // Run control
   // ------------------------------------------------------------------
 
-  int watchdog_cycles = 150000;
+  // Each test has its own limit, in time rather than in cycles, so that a
+  // parked clock is caught as well
+  real   watchdog_ns = 150000.0;
+  real   test_begin_ns = 0.0;
+  string test_now = "";
 
   initial begin
-    cycles(watchdog_cycles);
-    check_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
-    finish_bench();
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    forever begin
+      #1000;
+      if ($realtime - test_begin_ns > watchdog_ns) begin
+        check_fail($sformatf("watchdog: test %s still running after %.0f ns", test_now, watchdog_ns));
+        finish_bench();
+      end
+    end
   end
 
   // Each test of a run starts with its own partners and scoreboard, so that
@@ -2618,6 +3194,8 @@ module vervet_flc_tb;
         streams_on = 0;
         fresh_partners();
       end
+      test_now      = tests[k];
+      test_begin_ns = $realtime;
       reset_block();
       $display("%0t TEST %s", $time, tests[k]);
       case (tests[k])
@@ -2635,6 +3213,13 @@ module vervet_flc_tb;
         "reset_cfg":         test_reset_cfg();
         "idle":              test_idle();
         "split_line":        test_split_line();
+        "split_strand":      test_split_strand();
+        "split_fix":         test_split_fix();
+        "split_burst":       test_split_burst();
+        "split_all":         test_split_all();
+        "split_errors":      test_split_errors();
+        "split_stall":       test_split_stall();
+        "split_random":      test_split_random();
         default:             check_fail($sformatf("unknown test %s", tests[k]));
       endcase
       drain(10000, $sformatf("end of test %s", tests[k]));
