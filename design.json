@@ -63,10 +63,10 @@
       "+test=overflow",
       "+test=oneway",
       "+test=registers",
-      "+test=reset_pclk,reset_pclk_access",
-      "+test=reset_cfg",
+      "+test=reset_pclk,reset_pclk_access,reset_cfg",
       "+test=idle",
-      "+test=split_line"
+      "+test=split_line,split_strand,split_fix,split_errors,split_stall",
+      "+test=split_burst,split_all,split_random"
     ]
   },
   "spec": "doc/specification.rst",
