@@ -602,7 +602,7 @@ class Converter:
         self.port_b = LinkPort(b_replay_timeout)
         self.staging_flits = staging_flits
         self.staging_ab = deque()
-        # A B to A slot holds the A flits still to leave; a split flit keeps its slot until both have left.
+        # Each B to A slot holds the A flits still to leave, and a split flit keeps its slot until both have left.
         self.staging_ba = deque()
         self.drop_even = False
 
