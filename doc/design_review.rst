@@ -143,9 +143,10 @@ the table below.
    * - S3
      - Data in bytes 12 to 15 of a B flit's slot 7 is deleted under a valid CRC.
      - serious
-     - Open. The flit is counted as a format error and the slot sent empty;
-       carrying the slot whole needs slot realignment across A flits.
-     - errors_b (format error counted); listed as open
+     - Release 1.0.1 counted the flit as a format error and sent slot 7 empty.
+       Release 1.1 sends such a flit whole as two A flits in order (split
+       flits, section 3.3 of the specification).
+     - split_line, which failed on release 1.0.1's RTL
    * - S4
      - A replay read finished beats from the retry buffer and resent stale
        acks and NAKs.
@@ -167,3 +168,70 @@ the table below.
      - A NOP starts only when the direction holds no flit, so it ends before
        any flit that starts to arrive can be due.
      - oneway (traffic starting on both links at once); workload
+
+3. Review of the split flit change
+==================================
+
+The change that carries slot 7 whole was reviewed before its RTL was
+written, by working cases through the parts that it touches. Each finding
+below was fixed in the specification, and its test is named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R13
+     - Moved slots stranded. A last B flit with slot 7 data leaves a slot
+       waiting for a later A flit, port B then sends only NOPs, and the NOP
+       rule forbids a NOP while a flit sits in staging, so the slot never
+       leaves and port A's acks stop.
+     - serious
+     - The second A flit needs no later B flit and is due as soon as the
+       first is issued. The split flit holds its staging slot until then, so
+       it counts as forwardable in the NOP rule (section 5.7).
+     - split_strand
+   * - R14
+     - Moved slots lose their FEC correction when they are read with a later
+       flit's table entry, and a test of bytes 12 to 15 on the egress read
+       path sees raw bytes.
+     - serious
+     - Both A flits are read from the split flit's own staging slot with its
+       own correction. The test of bytes 12 to 15 is made at the ingress on
+       corrected bytes (sections 3.3 and 5.7).
+     - split_fix, split_stall (port A stopped at each of 18 points of a
+       split flit)
+   * - R15
+     - A rule that fills later A slot 7s with moved slots grows a backlog on
+       clean traffic that never drains, while the workload figures still
+       read 15 cycles and 1,000 beats per kcycle.
+     - serious
+     - No backlog is carried into later A flits. The lag of eight cycles per
+       split flit and the gap that clears it are stated, and the latency
+       bound is stated for flits behind no split flit (section 5.7). The
+       split runs report accepted B beats and latency per slot.
+     - split_burst, split_all
+   * - R16
+     - Slot 0 order. Only a B slot 0 fits an A slot 0, so a rule that fills
+       later flits lets slot 0 run ahead of its own slots.
+     - serious
+     - Strict order: the first A flit carries slots 0 to 6, the second slot
+       7 (in A slot 6), slots 8 to 14 and the credit field, at half rate for
+       traffic in which every flit is split (section 3.3).
+     - split_burst, split_all, split_random (every slot checked, slot 0
+       and the credit field included)
+   * - R17
+     - The outline moves. The floorplan script sized the core from the
+       synthesized area, so new logic would grow the die and move the pins
+       that integration holds, while the utilization check still passed.
+     - serious
+     - The core is fixed at 178.74 um by 223.56 um. The split flit logic
+       takes 34 um2 of the about 208 um2 left inside the utilization check
+       (section 8.1).
+     - check-floorplan, make utilization, make pin-map against release
+       1.0.1's

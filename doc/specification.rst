@@ -498,8 +498,9 @@ Port B is then slowed by the overflow rule of section 6.1: a flit that
 arrives with staging full is discarded, counted in B_OVERFLOWS and NAKed,
 and the partner replays it (go-back-N). The header of every flit whose CRC
 passes still gives its ack and NAK to port B's transmit side (section 4.3),
-so the A to B direction keeps its own rate. Section 11.5 gives the rate that
-the testbench measures.
+so the A to B direction keeps its own rate. With both ports at full rate
+the testbench measures 500 accepted B beats per kcycle, the half rate that
+port A can carry, while the A to B direction keeps 1,000 (section 11.3).
 
 Errors and mode changes treat the two A flits as two forwarded flits.
 
@@ -744,28 +745,38 @@ The plan assumed about 8,000 um2 of standard cells, which gave a core of
 31,000 um2, or 158 um by 197 um.
 
 The first synthesis gave 91,821 cells and, with scan flops, 12,511 um2 of
-standard cells, so the core is 40,000 um2, or 178.9 um by 223.8 um. The
-floorplan script derives the core from the synthesized area. The cells per
-unit are listed below.
+standard cells. At RTL freeze the synthesized area set the core at 178.74 um
+by 223.56 um (die 180.90 um by 225.72 um). Chip integration holds that outline in release 1.0.1's LEF
+abstract, so the core is now fixed at that size, and the floorplan script
+no longer derives it from the synthesized area. Utilization is checked
+against it, at 50% within one point. Release 1.0.1 read 50.48%, which
+leaves about 208 um2 for new logic.
 
-================================  ===========  =============
-Unit                              Plan         Synthesized
-================================  ===========  =============
-flc_tx_std (port B egress)        10,000       20,286
-flc_tx_lo (port A egress)         11,000       18,526
-flc_fec_dec, A to B               4,000        13,403
-flc_fec_dec, B to A               4,000        14,493
-flc_rx_std (port B ingress)       9,000        10,768
-flc_rx_lo (port A ingress)        9,000        9,470
-flc_regs                          2,000        3,809
-flc_link, two                     3,000        1,000
-wrappers and top                  600          66
-total                             53,000       91,821
-================================  ===========  =============
+The cells per unit are listed below. The release columns are the
+synthesized netlists of those releases (``make synth``).
+
+================================  ======  ===============  =============  ===========
+Unit                              Plan    First synthesis  Release 1.0.1  Release 1.1
+================================  ======  ===============  =============  ===========
+flc_tx_std (port B egress)        10,000  20,286           20,211         20,211
+flc_tx_lo (port A egress)         11,000  18,526           18,530         18,984
+flc_fec_dec, A to B               4,000   13,403           13,409         13,409
+flc_fec_dec, B to A               4,000   14,493           14,542         14,555
+flc_rx_std (port B ingress)       9,000   10,768           10,793         10,837
+flc_rx_lo (port A ingress)        9,000   9,470            9,248          9,248
+flc_regs                          2,000   3,809            3,809          3,809
+flc_link, two                     3,000   1,000            1,000          1,000
+wrappers and top                  600     66               65             65
+total                             53,000  91,821           91,607         92,118
+================================  ======  ===============  =============  ===========
 
 The CRC and FEC trees over 256-bit beats, the combined beat-7 CRC and FEC
 matrices of the egresses, and the correction-term tables of the decoders
-account for most of the difference.
+account for most of the difference from the plan. The split flits of
+section 3.3 add 511 cells and 34.4 um2 before scan insertion (19,351.6 um2
+against 19,317.2 um2 with the macros), mostly the slot 7 move and the row
+masks of the port A egress. They read their displaced slots from staging,
+so no slot is held in flops.
 
 8.2 Placement
 -------------
@@ -871,18 +882,20 @@ The workload run carries no split flit, so its figures are those of flits
 behind no split flit. The split flit runs print the figures below, for
 the rate and latency that section 5.7 states.
 
-==============================  =================================================  ================
-Figure                          Meaning                                            Expected
-==============================  =================================================  ================
-split_b_beats_per_kcycle        beats of B flits accepted by port B per 1,000      1,000 with one
-                                cycles, sustained                                  split flit
-split_a_beats_per_kcycle        A transmit beats per 1,000 cycles, sustained       1,000
-split_first_latency_cycles      B beat 0 to beat 0 of the first A flit             15
-split_moved_latency_cycles      B beat 0 to beat 0 of the A flit that carries      23
-                                slots 7 to 14
-split_behind_latency_cycles     largest B to A latency of a clean flit behind      15 + 8 per split
-                                split flits                                        flit ahead
-==============================  =================================================  ================
+===============================  =================================================  ========
+Figure                           Meaning                                            Expected
+===============================  =================================================  ========
+split_b_beats_per_kcycle         beats of B flits accepted by port B per 1,000      1,000
+                                 cycles, one split flit in a full-rate burst
+split_a_beats_per_kcycle         A transmit beats per 1,000 cycles, same run        1,000
+split_first_latency_cycles       B beat 0 to beat 0 of a split flit's first A flit  15
+split_moved_latency_cycles       B beat 0 to beat 0 of the A flit that carries      23
+                                 slots 7 to 14
+split_behind_latency_cycles      largest B to A latency of a clean flit behind one  23
+                                 split flit in a full-rate burst
+split_all_b_beats_per_kcycle     accepted B beats per 1,000 cycles when every B     500
+                                 flit is split, both ports at full rate
+===============================  =================================================  ========
 
 11.4 Model-checking results
 ---------------------------
