@@ -31,6 +31,7 @@ r15    2026-12-23  55059ec..    sign-off     +3.3        0           +5.0 (f)   
 1.0    2026-12-23  7c4f78d      sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 r16    2026-12-23  48ed347      global rt.   +7.4        0           +10.0 (f)  0         --     --           96,232
 1.0.1  2026-12-23  1aed6f7      sign-off     +9.8        0           +3.0 (f)   0         0      13,045       97,387
+r17    2026-12-24  d356573      placement    +6.9        0           +6.9       --        --     12,522       91,800
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
