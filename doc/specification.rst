@@ -746,10 +746,11 @@ The plan assumed about 8,000 um2 of standard cells, which gave a core of
 
 The first synthesis gave 91,821 cells and, with scan flops, 12,511 um2 of
 standard cells. At RTL freeze the synthesized area set the core at 178.74 um
-by 223.56 um (die 180.90 um by 225.72 um). Chip integration holds that outline in release 1.0.1's LEF
-abstract, so the core is now fixed at that size, and the floorplan script
-no longer derives it from the synthesized area. Utilization is checked
-against it, at 50% within one point. Release 1.0.1 read 50.48%, which
+by 223.56 um (die 180.90 um by 225.72 um). Chip integration holds that
+outline in release 1.0.1's LEF abstract, so the core is now fixed at that
+size (flow/settings.tcl), and the floorplan script no longer derives it
+from the synthesized area. The floorplan checks that standard cells, with
+taps and ties, and macros fill it to 50% within one point. Release 1.0.1 read 50.48%, which
 leaves about 208 um2 for new logic.
 
 The cells per unit are listed below. The release columns are the

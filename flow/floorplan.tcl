@@ -18,22 +18,8 @@ source flow/scan_swap.tcl
 # Core size
 # ------------------------------------------------------------------
 
-# Standard cells, scan flops included, and macros fill the core to the
-# starting utilization; the height is 1.25 times the width.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -41,11 +27,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width  [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_aspect * $core_width / $row_height) * $row_height}]
-utl::report [format "Cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    utl::error FLW 131 "core size $size um is not a whole number of $step um steps"
+  }
+}
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -78,6 +65,31 @@ source flow/root_place.tcl
 
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_lo_cell/L]
 repair_tie_fanout -separation 5 [get_lib_pins */$tie_hi_cell/H]
+
+# ------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------
+
+# Standard cells (scan flops, taps and ties included) and macros over the
+# fixed core, as make utilization counts them.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+utl::report [format "Cell area %.1f um2, macro area %.1f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+  utl::error FLW 132 [format "utilization %.2f%% is more than %.0f point from %.0f%% on the fixed core" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $core_utilization}]]
+}
 
 # ------------------------------------------------------------------
 # Write

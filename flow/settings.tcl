@@ -75,21 +75,29 @@ set abc_load_ff      3.898
 # Floorplan
 # ------------------------------------------------------------------
 
-set core_utilization  0.50
-set core_aspect       1.25
-set core_margin       1.08
-set macro_channel     15.0
-set macro_halo        2.0
-set stream_pin_layers {M4 M6}
-set north_pin_layers  {M5 M7}
-set min_signal_layer  M2
-set max_signal_layer  M7
+# The core keeps release 1.0.1's outline, so that its pin map and macro
+# positions hold while the RTL changes. The frozen RTL's netlist gave that
+# size at 50% utilization with the height 1.25 times the width; the
+# floorplan now checks the utilization on the fixed core instead of
+# sizing the core for it.
+set core_width            178.74
+set core_height           223.56
+set core_margin           1.08
+set core_aspect           1.25
+set core_utilization      0.50
+set utilization_tolerance 0.01
+set macro_channel         15.0
+set macro_halo            2.0
+set stream_pin_layers     {M4 M6}
+set north_pin_layers      {M5 M7}
+set min_signal_layer      M2
+set max_signal_layer      M7
 # Non-leaf clock nets (the trunk, the pads, the macro leaf buffers' feed
 # and the upper levels of each tree) route on M6 and M7, where the trunk
 # rule's double width and spacing fit between the M7 straps; the global
 # router gives this range to every clock-type net that drives no
 # register.
-set min_clock_layer   M6
+set min_clock_layer       M6
 
 # Scan twins for the mapped flops; D, CLK and QN keep their pins.
 set scan_twins {

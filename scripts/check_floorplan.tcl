@@ -63,7 +63,7 @@ set utilization [expr {$cell_area / $core_area}]
 
 set problems {}
 if {abs($core_utilization - 0.50) > 1e-6} {
-  lappend problems "flow sizes the core for $core_utilization, not 0.50"
+  lappend problems "the flow holds the core to $core_utilization utilization, not 0.50"
 }
 if {$utilization < $core_utilization - 0.05 || $utilization > 0.70} {
   lappend problems [format "placed utilization %.3f outside %.2f to 0.70" $utilization [expr {$core_utilization - 0.05}]]

@@ -199,7 +199,9 @@ neither miter is in the repository.
 ## RTL freeze
 
 The RTL is frozen at commit 583e4e6 (unchanged since). The outline that
-50% utilization gives at the floorplan is:
+50% utilization gave at the floorplan is below. The flow keeps it fixed
+(flow/settings.tcl) and checks that the utilization on it stays within one
+point of 50%:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
