@@ -147,12 +147,15 @@ trunk's rule must keep the default width (runs/r10_routed_signoff.rst).
 The trunk runs to 20 gate copies, and its nets carry the clock signal
 type and a rule of double spacing at the default width on M6 and M7.
 
-Open items are listed in `signoff/pending`, with their figures. A
-standard flit with data in bytes 12 to 15 of slot 7 loses that slot (the
-specification's open items). Port B's partner sees that flit acknowledged
-like any other, with no NAK and no replay, so it has no sign of the loss.
-Port A's partner receives a well-formed flit whose slot 7 is empty, and
-B_FORMAT_ERRORS counts the flit (interface notes, section 5.9).
+Open items are listed in `signoff/pending`, with their figures; the
+list is empty at commit ef264e8. Up to release 1.0.1 a standard flit with
+data in bytes 12 to 15 of slot 7 lost that slot. The RTL of commit
+d356573 sends such a flit whole, as two latency-optimized flits in order
+(split flits, specification sections 3.3 and 5.7). Port A's partner then
+sees two payload flits with consecutive sequence numbers, the flits
+behind a split flit in a full-rate burst leave eight cycles late until a
+gap on port B, and traffic in which every flit is split is carried at
+half rate (500 accepted B beats per kcycle in the bench run `split_all`).
 
 The bench run `reset_pclk,reset_pclk_access` sweeps a pclk reset over a
 register access at two points of every pclk cycle, reads and writes. The
@@ -198,8 +201,11 @@ neither miter is in the repository.
 
 ## RTL freeze
 
-The RTL is frozen at commit 583e4e6 (unchanged since). The outline that
-50% utilization gave at the floorplan is below. The flow keeps it fixed
+The RTL of release 1.1 is frozen at commit d356573, the split flit
+change. Its reason is the bench test `split_line`, which failed on
+release 1.0.1's RTL (run r17, runs/r17_split_flits.rst). Releases 1.0 and
+1.0.1 were frozen at commit 583e4e6. The outline that 50% utilization gave
+at the floorplan of release 1.0 is below. The flow keeps it fixed
 (flow/settings.tcl) and checks that the utilization on it stays within one
 point of 50%:
 
@@ -209,8 +215,11 @@ point of 50%:
 | Die | 180.90 um | 225.72 um | 40,833 um2 |
 
 After freeze, an RTL change needs a reason from a report, a review or a
-failing test. The slot 7 case above is such a reason, from the second
-review.
+failing test.
+
+Release 1.0.1 stays buildable from its tag: `git checkout v1.0.1` (commit
+1aed6f7) in a fresh clone, then `make droute NUM_THREADS=12` and
+`make signoff NUM_THREADS=10 SIGNOFF_ARGS=--record`, as its record gives.
 
 ## Tools
 
