@@ -119,8 +119,13 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports scan_mode]
 
+# Legalization here is incremental: it places the new and resized cells
+# and leaves every legal cell as it stands. A full detailed_placement
+# turns every movable cell back to its row's orientation, and on release
+# 1.0.1 it undid all 40,337 cells that the tree stage had mirrored, 1.3%
+# of the placement's wire length (run r17).
 global_route -start_incremental
-detailed_placement
+detailed_placement -incremental
 route_or_stop -end_incremental
 estimate_parasitics -global_routing
 
@@ -142,7 +147,7 @@ repair_design -slew_margin $slew_margin_pct
 set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
-detailed_placement
+detailed_placement -incremental
 route_or_stop -end_incremental
 estimate_parasitics -global_routing
 

@@ -50,6 +50,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # The mirroring runs in a session of its own (flow/mirror.tcl), which
-# writes 4_place.odb from this database.
+# writes 4_place.odb from this database. It serves the placement report
+# alone: the tree stage's first legalization puts every cell back in its
+# row's orientation, and the tree stage mirrors again (run r17).
 write_db $build_dir/4_place_legal.odb
 write_sdc $build_dir/4_place.sdc
