@@ -13,6 +13,9 @@ NUM_THREADS  ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 YOSYS        ?= yosys
 OPENROAD     ?= openroad -exit -no_splash -threads $(NUM_THREADS)
+# The mirroring is one Tcl pass (flow/mirror.tcl), and its session starts
+# at one thread whatever the other stages use.
+MIRROR_OPENROAD ?= env NUM_THREADS=1 openroad -exit -no_splash -threads 1
 PYTHON       ?= python3
 
 # The RTL file list comes from design.json.
@@ -121,7 +124,7 @@ $(STAMP_DIR)/place.sha: $(BUILD_DIR)/4_gplace.odb FORCE
 
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place.sha
 	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl,$@)
-	$(call run_stage,4_place_mirror,env MIRROR_IN=$(BUILD_DIR)/4_place_legal.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl,$@)
+	$(call run_stage,4_place_mirror,env MIRROR_IN=$(BUILD_DIR)/4_place_legal.odb MIRROR_OUT=$@ $(MIRROR_OPENROAD) flow/mirror.tcl,$@)
 
 $(STAMP_DIR)/report_place.sha: $(BUILD_DIR)/4_place.odb FORCE
 	$(call content_stamp,$@,$(BUILD_DIR)/4_place.odb constraints/func.sdc $(FLOW_COMMON) flow/report_place.tcl,)
@@ -150,7 +153,7 @@ $(STAMP_DIR)/cts.sha: $(BUILD_DIR)/4_place.odb FORCE
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl,$@)
 	$(call run_stage,5_cts_repair,$(OPENROAD) flow/cts_repair.tcl,$@)
-	$(call run_stage,5_cts_mirror,env MIRROR_IN=$(BUILD_DIR)/5_cts_legal.odb MIRROR_OUT=$@ $(OPENROAD) flow/mirror.tcl,$@)
+	$(call run_stage,5_cts_mirror,env MIRROR_IN=$(BUILD_DIR)/5_cts_legal.odb MIRROR_OUT=$@ $(MIRROR_OPENROAD) flow/mirror.tcl,$@)
 
 # ------------------------------------------------------------------
 # Floorplan check

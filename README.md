@@ -130,7 +130,7 @@ build at 12 and one at 8 threads). The tree stage's mirroring
 from one database wrote different databases, one of them the failing
 one, and at 8 threads the mirroring of one database gave 40,338 and
 40,339 cells in different runs; only sessions started at one thread
-gave one result every time, which the flow does not yet use. Release 1.0
+gave one result every time, which release 1.0.1 did not use. Release 1.0
 matched run r15 byte for byte; the release build of 48ed347 and a build
 of the same commit at 8 threads differed in the tree stage and wrote the
 same global-route database. Release 1.0.1, built at 12 threads on a
@@ -139,6 +139,18 @@ legalized tree and global-route databases as the earlier attempt at the
 same flow inputs (48ed347, 12 threads), and its mirroring took as many
 cells (40,337); the hashes of that attempt's other databases were not
 kept, and it wrote nothing after the global route.
+
+Run r17 (runs/r17_mirroring.rst) found why two tree databases gave one
+global-route database: the global route stage's full legalization put
+every cell back in its row's orientation, so none of the tree stage's
+mirroring reached the router. That stage now legalizes incrementally and
+keeps it, for 1.5% less wire length at the global route. The mirroring
+is now the flow's own pass with a fixed order, because `optimize_mirroring`
+orders nets by their addresses in memory and its result moved with the
+thread count, the environment and the folder of the clone even at one
+thread. With it the placement and tree stages wrote the same databases
+at 4 and 2 threads. Since the mirroring now reaches the route, a change
+in it reaches every later database.
 
 Earlier runs chose the floorplan and the trunk. Run r09 judged each
 direction's staging beside its reader at the global route and was not
