@@ -196,8 +196,8 @@ IR_ODB        ?= $(BUILD_DIR)/4_place.odb
 IR_FAULT_DIR  := $(CHECKS_DIR)/ir_fault
 IR_FAULT_GRID := $(IR_FAULT_DIR)/pdn_grid_fault.tcl
 
-# An estimate ahead of routing (sign-off judges the drop of the final
-# layout); its own limit allows for how low it reads.
+# An estimate ahead of routing; sign-off judges the drop of the final
+# layout.
 .PHONY: ir-estimate ir-estimate-bad
 ir-estimate:
 	$(call run_check_pass,ir_estimate,$(CHECKS_DIR)/ir_estimate/ir_estimate.log,env IR_ODB=$(IR_ODB) BUILD_DIR=$(CHECKS_DIR)/ir_estimate $(CHECK_OPENROAD) scripts/ir_estimate.tcl)
