@@ -51,10 +51,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------
 
 # The macros' supply pins are M4 bars across their whole width. The
-# core M5 straps pass over the macros, and this grid adds M5 straps
+# core M5 straps pass over the macros, and these grids add M5 straps
 # 0.54 um apart and M6 straps 5.4 um apart over each macro, with vias
-# onto the bars and up to the core M7 straps: a staging macro (5 mW on
-# 8.4 um by 28 um) otherwise met one or two M5 straps.
+# onto the bars and up to M7: a staging macro (5 mW on 8.4 um by 28 um)
+# otherwise met one or two M5 straps.
 #
 # Over a macro M1 to M4 are obstructed, so M6 is the only horizontal
 # layer that crosses the staging columns, and every wire from the
@@ -63,19 +63,36 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # were staging read data). With M6 straps 2.7 um apart, a quarter of M6
 # over the macros was supply, twice the core's share, and a rebuild of
 # release 1.0 overflowed there by one track in four gcells (run r16).
-# M6 straps 5.4 um apart, as in the core, give that back; the M5 straps,
-# which carry the current between M6 straps, stand twice as close to
-# keep the drop; vertical wires have room there (M7 over the east
-# column was 21% used in run r16). On run r16's placement the drop
-# estimate read VSS 2.19% with M6 alone spread, 2.01% with M5 closer as
-# well, against 1.72% before; VDD's worst, in the core, went from 2.07%
-# to 2.08%.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells $macro_masters -halo {2.0 2.0 2.0 2.0} \
+# M6 straps 5.4 um apart, as in the core, give that back, and the M5
+# straps, which carry the current between M6 straps, stand twice as
+# close.
+#
+# A staging macro draws about 15 mA in sign-off's workload (its Liberty
+# power and the specification's 5 mW), which with one core M7 strap of
+# each net over a column climbed through four V6 arrays of six cuts and
+# up to 2.6 um of M7 to the nearest M8 strap. On release 1.0.1's
+# placement those two steps took 5.3 and 6.1 mV of the 20.4 mV at
+# u_stage_ba/u_macro_2. The staging grid therefore has M7 straps of its
+# own, two of each net over each macro, in place of the core strap; M7
+# over the east column was 15% used in release 1.0.1. On that release's
+# routed layout with this grid, sign-off read 2.08% (VDD) and 2.12%
+# (VSS) against 2.73% and 2.92% (run r17).
+define_pdn_grid -name staging -voltage_domains CORE -macro \
+  -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0} \
   -orient {R0 MX MY R180}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid staging -layer M5 -width 0.12  -spacing 0.072 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid staging -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
+add_pdn_stripe -grid staging -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4  -offset 0.4
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid staging -layers {M7 M8}
 
+define_pdn_grid -name retry -voltage_domains CORE -macro \
+  -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0} \
+  -orient {R0 MX MY R180}
+add_pdn_stripe -grid retry -layer M5 -width 0.12  -spacing 0.072 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid retry -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.5
+add_pdn_connect -grid retry -layers {M4 M5}
+add_pdn_connect -grid retry -layers {M5 M6}
+add_pdn_connect -grid retry -layers {M6 M7} -cut_pitch {0.34 0.08}

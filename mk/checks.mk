@@ -204,13 +204,14 @@ ir-estimate:
 
 # The placed database with its grid rebuilt without the lower half of
 # the strengthening: M5 straps 5.4 um apart and no straps of the macro
-# grid (the estimate read 2.61% and 2.78% so on run r11's placement).
+# grids (the estimate read 3.41% and 3.20% so on release 1.0.1's
+# placement).
 ir-estimate-bad:
 	@mkdir -p $(IR_FAULT_DIR)
 	@sed -e 's/-layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 /-layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 /' \
-	     -e '/^add_pdn_stripe -grid macros /d' \
+	     -e '/^add_pdn_stripe -grid \(staging\|retry\) /d' \
 	     flow/pdn_grid.tcl > $(IR_FAULT_GRID)
-	@test "$$(diff flow/pdn_grid.tcl $(IR_FAULT_GRID) | grep -c '^[<>]')" = 4 || { echo "ir-estimate-bad: the fault was not planted"; exit 1; }
+	@test "$$(diff flow/pdn_grid.tcl $(IR_FAULT_GRID) | grep -c '^[<>]')" = 7 || { echo "ir-estimate-bad: the fault was not planted"; exit 1; }
 	$(call run_check_fail,ir_estimate,$(IR_FAULT_DIR)/ir_estimate.log,env IR_ODB=$(IR_ODB) IR_GRID=1 IR_GRID_FILE=$(IR_FAULT_GRID) BUILD_DIR=$(IR_FAULT_DIR) $(CHECK_OPENROAD) scripts/ir_estimate.tcl)
 	@grep -q 'worst drop' $(IR_FAULT_DIR)/ir_estimate.log || { echo "ir-estimate-bad: the estimate failed before judging the drop"; exit 1; }
 	@echo "ir-estimate-bad: planted fault detected"
