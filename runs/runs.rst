@@ -31,7 +31,8 @@ r15    2026-12-23  55059ec..    sign-off     +3.3        0           +5.0 (f)   
 1.0    2026-12-23  7c4f78d      sign-off     +3.3        0           +5.0 (f)   0         0      13,033       97,146
 r16    2026-12-23  48ed347      global rt.   +7.4        0           +10.0 (f)  0         --     --           96,232
 1.0.1  2026-12-23  1aed6f7      sign-off     +9.8        0           +3.0 (f)   0         0      13,045       97,387
-r17    2026-12-24  d356573      placement    +6.9        0           +6.9       --        --     12,522       91,800
+r17a   2026-12-24  d356573      placement    +6.9        0           +6.9       --        --     12,522       91,800
+r17b   2026-12-24  a52c650+     global rt.   -10.0       -0.077      +10.0 (f)  0         --     --           96,187
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -110,3 +111,10 @@ one of run r16. Its timing is the sign-off command's on the extracted
 layout after two ECO rounds and the threshold-voltage stage, hold at the
 fast corner; its DRC figure is the sign-off deck's count of judged
 markers. Its ``make signoff`` gave SIGNOFF PASS.
+
+Run r17 made the drop estimate count the macros as sign-off does, and
+gave the staging macros M7 straps of their own. Its row gives the global
+route of a rebuild from release 1.0.1's floorplan database with the new
+grid (commit 518c22a's grid, whose file differed only in comments when
+it ran); its record also judges the grid on release 1.0.1's placement
+and with sign-off's drop check on release 1.0.1's routed layout.

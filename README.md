@@ -79,7 +79,14 @@ staging macros, and VSS is 0.08 points (0.6 mV) under the limit, where
 release 1.0 read 2.19% and 2.04%. The macro grid that gave the route its
 margin (below) took it from the drop, and run r16's estimate at
 placement had read about a third of the rise on VSS and almost none
-on VDD. A grid that keeps both margins has not been looked for.
+on VDD. Run r17 (runs/r17_grid_margin.rst) made the estimate count the
+macros as sign-off does (it now reads 2.75% and 2.91% on release
+1.0.1's placement) and gave the staging macros M7 straps of their own.
+With that grid rebuilt on a copy of release 1.0.1's routed database,
+sign-off's drop check reads 2.08% and 2.12%, and the global route still
+settles with 0.20 of M6 and M7 held back on two placements. The figures
+above are release 1.0.1's, built with the earlier grid; no layout has
+yet been routed with the new one.
 
 In both ECO rounds of release 1.0.1 the first route attempt stopped
 because the scan enable pin of `u_tx_b/fifo_data[23]` had no access
