@@ -811,6 +811,16 @@ that are the block's supply pins. The M7 straps leave tracks for the clock
 trunk between them, and each via layer above M6 gets the cut pitch that the
 kit's spacing rules need.
 
+Each macro has a grid of its own over it: M5 straps 0.54 um apart and M6
+straps 5.4 um apart, with vias onto the macro's M4 supply bars. The M6
+pitch is the core's, because M6 is the only horizontal layer that crosses
+the staging columns, and the staging read data of both directions crosses
+the east column on it. Each staging macro also has two M7 straps of each
+net, in place of the one core strap over it, so that its current reaches
+M8 through eight via arrays per net rather than four. Release 1.0.1,
+without these straps, read 2.73% and 2.92% at the staging macros, and
+its routed layout with them read 2.08% and 2.12% (run r17).
+
 Static IR drop must stay within 3% per rail at the workload's power, with
 each staging macro counted at 5 mW and each retry macro at 7 mW. The macros
 alone draw 68 mW on a core of 0.040 mm2, or 1.7 W/mm2. The drop is
