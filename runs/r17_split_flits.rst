@@ -103,6 +103,57 @@ change was made for timing. Release 1.0.1's placed database, timed by
 the same script, reads -13.6 ps at ``u_tx_b/tx_data[29]``, which the
 tree repair closed.
 
-Not run here: gate-level simulation, the flow after placement and any
-layout check. The four-state reset bench passed on the new RTL (174
+Global route in the fixed core
+==============================
+
+The new netlist was then taken to the global route three times in one
+build folder at 8 threads, each time from the stage that the flow's
+change reached: r17c with the fixed core (commit de47b03) and release
+1.0.1's flow otherwise, r17d with the mirroring kept to the route and
+made repeatable (58d1601, runs/r17_mirroring.rst), and r17e with the
+staging macros' own M7 straps (a377950, runs/r17_grid_margin.rst). The
+floorplan read 50.56% utilization on the fixed core (release 1.0.1:
+50.48%), so the split flit logic took 0.08 point of the one-point
+tolerance.
+
+=================================  ============  ============  ============  ==============
+Global route                       r17c          r17d          r17e          Release 1.0.1
+=================================  ============  ============  ============  ==============
+setup WNS, slow (ps)               +3.0          +8.6          +7.3          +7.4
+hold WNS, fast (ps)                -4.7          +9.5          +8.9          +10.0
+overflow                           0             0             0             0
+net without its clock rule         clk_free      clk_free      clock_pad     clock_trunk
+                                                               _22_out       _19_4_out
+east column M6 use of 17,542       11,899        11,931        11,424        11,703
+east column M6 gcells at capacity  119           189           158           141
+placed cells                       97,310        97,161        97,024        96,232
+cells mirrored, tree stage         --            41,095        40,713        40,337
+route with 0.20 of M6 and M7       --            settled       settled       settled
+held back                                        (clk_free)    (no rule
+                                                               dropped)
+=================================  ============  ============  ============  ==============
+
+r17c's negative hold came from the full legalization, which threw away
+the mirroring after the repair had judged it. With the mirroring kept
+(r17d and r17e) the route is 1.3% shorter in net box length and hold
+keeps its margin. With 0.25 of M6 and M7 held back, r17d's first route
+stopped with three gcells over, as release 1.0.1's placements did in run
+r16, so the margin over the east column is still under one track a
+gcell. r17e's was not tried at 0.25. Its global route database is
+53e0783 (tree 9ad988a, placement 2455f14).
+
+The margin report counts 14 gcells over its estimated M6 capacity over
+the east column in r17d and r17e, where the router itself reports no
+overflow. The report's capacity estimate is therefore short by up to one
+track in some gcells of the new placements. This was not looked into.
+
+The drop estimate on r17e's placement (``make ir-estimate``) reads 2.09%
+(VDD, ``u_stage_ab/u_macro_3``) and 2.15% (VSS, ``u_stage_ba/u_macro_0``)
+at the staging macros. Its worst points, 2.64% and 2.37%, lie on core
+cells, where the timer's default activity reads about twice the
+workload's power (runs/r17_grid_margin.rst), so they are not
+comparable with sign-off's figure.
+
+Not run here: gate-level simulation, the detailed route, the ECO stage
+and any layout check. The four-state reset bench passed on the new RTL (174
 state registers known after reset, its faulty twin detected).

@@ -33,6 +33,9 @@ r16    2026-12-23  48ed347      global rt.   +7.4        0           +10.0 (f)  
 1.0.1  2026-12-23  1aed6f7      sign-off     +9.8        0           +3.0 (f)   0         0      13,045       97,387
 r17a   2026-12-24  d356573      placement    +6.9        0           +6.9       --        --     12,522       91,800
 r17b   2026-12-24  a52c650+     global rt.   -10.0       -0.077      +10.0 (f)  0         --     --           96,187
+r17c   2026-12-24  de47b03      global rt.   +3.0        0           -4.7 (f)   0         --     --           97,310
+r17d   2026-12-24  58d1601      global rt.   +8.6        0           +9.5 (f)   0         --     --           97,161
+r17e   2026-12-24  a377950      global rt.   +7.3        0           +8.9 (f)   0         --     --           97,024
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
