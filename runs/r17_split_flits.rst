@@ -142,6 +142,13 @@ r16, so the margin over the east column is still under one track a
 gcell. r17e's was not tried at 0.25. Its global route database is
 53e0783 (tree 9ad988a, placement 2455f14).
 
+.. figure:: r17e_groute.png
+   :width: 400
+
+   r17e's placement after the global route (``make layout-png`` on
+   6_groute.odb): staging columns on the midline, retry macros on the
+   east edge.
+
 The margin report counts 14 gcells over its estimated M6 capacity over
 the east column in r17d and r17e, where the router itself reports no
 overflow. The report's capacity estimate is therefore short by up to one
