@@ -54,6 +54,17 @@ power that their Liberty states.
 
 ## Status
 
+Release 1.1 is under way and not signed off. Its RTL (commit d356573)
+carries slot 7 of a standard flit whole as split flits, and its bench,
+coverage and mutant runs pass in CI. Its layout has been taken to the
+global route in release 1.0.1's outline with the fixed core, the
+mirroring kept to the route and the staging macros' own M7 straps (run
+r17e: setup +7.3 ps, hold +8.9 ps, no overflow, the route settling with
+0.20 of M6 and M7 held back, drop estimate 2.09% and 2.15% at the
+staging macros). The detailed route, the ECO stage and `make signoff`
+have not been run on it. The table above gives release 1.0.1's figures,
+the last signed-off release.
+
 Release 1.0.1, commit 1aed6f7, is signed off: one make from a fresh
 clone in a new build folder (`make droute`, then `make signoff`, so that
 each part has its thread count), in one working window, gave SIGNOFF
