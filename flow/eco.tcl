@@ -139,6 +139,7 @@ if {$eco_phase eq "report"} {
   set route_state "not needed"
   set markers_after $droute_markers
   set access_cells "none"
+  set cut_count 0
   if {$route_needed} {
     source ${eco_prefix}_route.tcl
     set route_state [format "%d changed nets, %d markers, attempt %d" $changed_count $droute_markers $route_attempt]
@@ -159,6 +160,7 @@ if {$eco_phase eq "report"} {
   puts $handle [format "%-28s %s" "routing" $route_state]
   puts $handle [format "%-28s %d" "markers before route" $droute_markers]
   puts $handle [format "%-28s %d" "markers after route" $markers_after]
+  puts $handle [format "%-28s %d" "unrouted, cut on a pin" $cut_count]
   puts $handle [format "%-28s %s" "unrouted for pin access" $access_cells]
   close $handle
 

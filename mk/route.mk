@@ -63,8 +63,11 @@ ECO_2_REPAIR ?= $(ECO_REPAIR)
 # where the windows fall in that pass. Run r13's second round stopped on
 # one flop in each of two attempts, 14 and 18 um from the nearest
 # repaired cell, and a fresh pin access on its repaired database kept
-# the preferred access points of every old cell but one resized gate;
-# such stops cannot be foreseen, and each costs one more attempt.
+# the preferred access points of every old cell but one resized gate.
+# Where the touching wire is one that an earlier route cut at a window
+# edge on the pin, the route finds it beforehand and unroutes the net
+# (flow/eco_route.tcl, run r17); any other such stop costs one more
+# attempt.
 ECO_ROUTE_ATTEMPTS ?= 6
 
 define eco_round

@@ -36,6 +36,7 @@ r17b   2026-12-24  a52c650+     global rt.   -10.0       -0.077      +10.0 (f)  
 r17c   2026-12-24  de47b03      global rt.   +3.0        0           -4.7 (f)   0         --     --           97,310
 r17d   2026-12-24  58d1601      global rt.   +8.6        0           +9.5 (f)   0         --     --           97,161
 r17e   2026-12-24  a377950      global rt.   +7.3        0           +8.9 (f)   0         --     --           97,024
+r17f   2026-12-24  d7aa02a+     global rt.   +9.9        0           +7.1 (f)   0         --     --           96,249
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -115,9 +116,18 @@ layout after two ECO rounds and the threshold-voltage stage, hold at the
 fast corner; its DRC figure is the sign-off deck's count of judged
 markers. Its ``make signoff`` gave SIGNOFF PASS.
 
-Run r17 made the drop estimate count the macros as sign-off does, and
-gave the staging macros M7 straps of their own. Its row gives the global
-route of a rebuild from release 1.0.1's floorplan database with the new
-grid (commit 518c22a's grid, whose file differed only in comments when
-it ran); its record also judges the grid on release 1.0.1's placement
-and with sign-off's drop check on release 1.0.1's routed layout.
+Run r17 covers the release 1.1 work before its release build, in several
+builds named by letter. r17a and r17c to r17e are the split flit netlist
+(runs/r17_split_flits.rst). r17b gave the staging macros M7 straps of
+their own; its row gives the global route of a rebuild from release
+1.0.1's floorplan database with the new grid (commit 518c22a's grid, whose
+file differed only in comments when it ran), and its record
+(r17_grid_margin.rst) also judges the grid on release 1.0.1's placement
+and with sign-off's drop check on release 1.0.1's routed layout. r17f ran
+single stages on copies of release 1.0.1's databases at 4 threads, with
+the flow of the commits that its records name, which were not yet
+committed when the stages ran. Its row gives the global route of the tree
+database that the new mirroring wrote from release 1.0.1's placement; its
+records cover the fixed core (r17_fixed_core.rst), the mirroring
+(r17_mirroring.rst) and the pin access of the ECO route
+(r17_eco_pin_access.rst).

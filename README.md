@@ -102,8 +102,14 @@ yet been routed with the new one.
 In both ECO rounds of release 1.0.1 the first route attempt stopped
 because the scan enable pin of `u_tx_b/fifo_data[23]` had no access
 point; the flow's restart unrouted that cell's nets and the second
-attempt ended with no marker, at a cost of 2,118 s. Why the same pin
-lost its access in both rounds has not been looked into.
+attempt ended with no marker, at a cost of 2,118 s. Run r17
+(runs/r17_eco_pin_access.rst) found that the detailed route had cut that
+net's wire at the edge of one of the router's windows, 5 nm inside the
+end of the pin, and every route starts on the same window edges, so the
+window beyond the cut held the wire's end but none of the pin's access
+points. The ECO route now unroutes every net cut on its own pin before
+it starts, and on the first round's repaired database it ended in one
+attempt with no marker.
 
 `signoff run --release` is not run while `slot7_format` stays pending
 (below): releases 1.0 and 1.0.1 carry that listed miss.
