@@ -111,8 +111,9 @@ points. The ECO route now unroutes every net cut on its own pin before
 it starts, and on the first round's repaired database it ended in one
 attempt with no marker.
 
-`signoff run --release` is not run while `slot7_format` stays pending
-(below): releases 1.0 and 1.0.1 carry that listed miss.
+Releases 1.0 and 1.0.1 carry the listed miss `slot7_format`, so
+`signoff run --release` was not run for them. The pending list is now
+empty, and the release run is left for release 1.1.
 
 In release 1.0 the last step to the pass was the ECO stage's new
 threshold-voltage swaps. The two repair rounds judge a resized cell's
