@@ -24,7 +24,7 @@ RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 export FLOW_HOME NUM_THREADS RTL_FILES
 export BUILD_DIR
 
-.PHONY: all synth floorplan pdn gplace place cts check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn gplace place cts check-floorplan check-floorplan-bad floorplan-stops-bad clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -179,6 +179,12 @@ check-floorplan-bad: $(BUILD_DIR)/4_gplace.odb
 	 { cat $(FLOW_DIR)/cases/check_floorplan_faults.log; echo "check-floorplan-bad: planted faults not reported"; exit 1; }
 	@grep "FAIL" $(FLOW_DIR)/cases/check_floorplan_faults.log
 	@echo "check-floorplan-bad: every planted fault detected"
+
+# The floorplan's own stops on the fixed core: a core off the site grid
+# (FLW-0131) and one that takes utilization out of its point (FLW-0132),
+# each from a scratch copy of the flow.
+floorplan-stops-bad: $(BUILD_DIR)/1_synth.v
+	tests/cases/floorplan_stops.sh $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/cases/floorplan_stops $(OPENROAD)
 
 # ------------------------------------------------------------------
 # Clean

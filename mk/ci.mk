@@ -6,7 +6,7 @@ SIGNOFF_CONFIG  := signoff/vervet_flc.toml
 SIGNOFF_THREADS ?= 8
 
 CI_DIR    := build/ci
-CI_CHECKS := test-model signoff-function gplace check-floorplan check-floorplan-bad signoff-early
+CI_CHECKS := test-model signoff-function gplace check-floorplan check-floorplan-bad floorplan-stops-bad signoff-early
 
 .PHONY: ci ci-list ci-function ci-flow signoff-function signoff-early
 
@@ -31,6 +31,7 @@ ci-flow:
 	-$(MAKE) --no-print-directory ci-pass-gplace
 	-$(MAKE) --no-print-directory ci-pass-check-floorplan
 	-$(MAKE) --no-print-directory ci-pass-check-floorplan-bad
+	-$(MAKE) --no-print-directory ci-pass-floorplan-stops-bad
 	-$(MAKE) --no-print-directory ci-pass-signoff-early
 
 # ------------------------------------------------------------------
@@ -53,8 +54,12 @@ signoff-early: $(BUILD_DIR)/4_gplace.odb
 
 LAYOUT_ODB ?= $(BUILD_DIR)/4_place.odb
 LAYOUT_PNG ?= $(BUILD_DIR)/layout.png
+LAYOUT_WIDTH ?= 400
+LAYOUT_VIEW ?= cells
 
+# LAYOUT_VIEW is cells, trunk (clock trunk and gates highlighted) or
+# density (placement density heat map); scripts/layout_png.tcl says more.
 .PHONY: layout-png
 layout-png:
-	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=$(LAYOUT_PNG) openroad -exit -no_splash scripts/layout_png.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_ODB=$(LAYOUT_ODB) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_WIDTH=$(LAYOUT_WIDTH) LAYOUT_VIEW=$(LAYOUT_VIEW) openroad -exit -no_splash scripts/layout_png.tcl
 	pngquant --force --quality=40-70 --output $(LAYOUT_PNG) $(LAYOUT_PNG)

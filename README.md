@@ -281,7 +281,8 @@ The test command is `.ci/run`, which installs pytest and runs `make ci`:
 the reference model tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through global placement (`make gplace`, which fails on an
 unconstrained endpoint, a constraint that matches nothing or an open supply
-pin), the floorplan check and its planted-fault case, and `signoff run
+pin), the floorplan check and its planted-fault case, the floorplan's
+stops on a wrong core (`make floorplan-stops-bad`), and `signoff run
 --early` on the globally placed database. Its last line counts the checks
 that passed and names those that did not. The die-area goal of the limits
 needs a layout, so it is judged by `make signoff`, not by CI.
@@ -306,10 +307,11 @@ needs a layout, so it is judged by `make signoff`, not by CI.
 | `make slvt-share`, `make utilization` | SLVT share of cells, utilization at the floorplan and after |
 | `make bump-sources` | regenerates the supply bump feed points of the drop analysis |
 | `make check-floorplan` | floorplan and scan targets on the globally placed design |
+| `make floorplan-stops-bad` | the floorplan on a core off the site grid and on one 19.98 um wider, from scratch copies of the flow: each must stop with its own message (FLW-0131, FLW-0132) |
 | `make pin-map` | pin map by edge and layer from the floorplan database (interface notes, section 5.1) |
 | `make test-model`, `make vectors` | reference model tests, test vectors |
 | `make model` | both Murphi models (about six minutes) |
-| `make layout-png` | small layout picture of a database for a run record (pngquant) |
+| `make layout-png` | layout picture of a database for a run record (pngquant); LAYOUT_VIEW=trunk highlights the clock trunk and gates, LAYOUT_VIEW=density draws the placement density, LAYOUT_WIDTH sets the width |
 | `make ci` | the checks that CI runs |
 
 Each own script that `make signoff` runs has a `-bad` twin that plants a fault and passes only if
