@@ -96,3 +96,17 @@ clock-layers:
 	@mkdir -p $(CLOCK_DIR)
 	$(PYTHON) scripts/clock_layers.py $(CLOCK_DEF) > $(CLOCK_DIR)/clock_layers.txt
 	@cat $(CLOCK_DIR)/clock_layers.txt
+
+# ------------------------------------------------------------------
+# Trunk nets: rule, span and capacitance
+# ------------------------------------------------------------------
+
+# Each trunk net's rule, span and extracted capacitance, with the nets
+# that lost their rule in the global route set against those that kept
+# it at a like span. ODB and SPEF may be given as above.
+.PHONY: trunk-nets
+trunk-nets:
+	@mkdir -p $(CLOCK_DIR)
+	TRUNK_ODB=$(CLOCK_ODB) TRUNK_CSV=$(CLOCK_DIR)/trunk_nets_db.csv $(CLOCK_OPENROAD) scripts/trunk_nets.tcl
+	$(PYTHON) scripts/trunk_nets.py $(CLOCK_DIR)/trunk_nets_db.csv $(CLOCK_SPEF) $(CLOCK_DIR)/trunk_nets.csv \
+	  | tee $(CLOCK_DIR)/trunk_nets.txt
