@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/row_orient.tcl
 
 read_db $build_dir/8_eco_vt.odb
 set ::clock_tree_built 1
@@ -10,6 +11,10 @@ read_constraints
 set_routing_rules
 
 set block [ord::get_db_block]
+
+# A cell in the wrong orientation for its row puts its VDD pin on the
+# VSS rail; the stage stops on it before the fill.
+check_row_orientation "final"
 
 # ------------------------------------------------------------------
 # Filler and decap

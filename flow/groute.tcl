@@ -5,6 +5,7 @@
 # Setup is repaired at the slow corner and hold at the fast one.
 set flow_corners {slow fast}
 source flow/common.tcl
+source flow/row_orient.tcl
 
 # Run r10's extraction of the routed layout read 37 ps less setup slack,
 # 17 ps less hold slack and 51 slew misses against this stage's 3, so
@@ -124,8 +125,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # turns every movable cell back to its row's orientation, and on release
 # 1.0.1 it undid all 40,337 cells that the tree stage had mirrored, 1.3%
 # of the placement's wire length (run r17).
+# The incremental legalization leaves new cells in R0 on MX rows too, so
+# they are turned to their rows before the route (flow/row_orient.tcl).
 global_route -start_incremental
 detailed_placement -incremental
+orient_cells_to_rows
 route_or_stop -end_incremental
 estimate_parasitics -global_routing
 
@@ -148,8 +152,10 @@ set_case_analysis 0 [get_ports scan_mode]
 
 global_route -start_incremental
 detailed_placement -incremental
+orient_cells_to_rows
 route_or_stop -end_incremental
 estimate_parasitics -global_routing
+check_row_orientation "global route"
 
 # ------------------------------------------------------------------
 # Antennas

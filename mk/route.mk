@@ -22,7 +22,7 @@ endef
 # Global route
 # ------------------------------------------------------------------
 
-GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb constraints/func.sdc $(FLOW_COMMON) flow/groute.tcl flow/groute_margin.tcl
+GROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb constraints/func.sdc $(FLOW_COMMON) flow/groute.tcl flow/groute_margin.tcl flow/row_orient.tcl
 
 $(STAMP_DIR)/groute.sha: $(BUILD_DIR)/5_cts.odb FORCE
 	$(call content_stamp,$@,$(GROUTE_INPUTS),$(FLOW_HOME))
@@ -123,7 +123,7 @@ $(BUILD_DIR)/8_eco_vt.odb: $(STAMP_DIR)/eco_vt.sha
 # Fill, final views and GDS
 # ------------------------------------------------------------------
 
-FINISH_INPUTS := $(BUILD_DIR)/8_eco_vt.odb constraints/func.sdc $(FLOW_COMMON) flow/finish.tcl
+FINISH_INPUTS := $(BUILD_DIR)/8_eco_vt.odb constraints/func.sdc $(FLOW_COMMON) flow/finish.tcl flow/row_orient.tcl
 
 $(STAMP_DIR)/finish.sha: $(BUILD_DIR)/8_eco_vt.odb FORCE
 	$(call content_stamp,$@,$(FINISH_INPUTS),$(FLOW_HOME))
@@ -131,3 +131,14 @@ $(STAMP_DIR)/finish.sha: $(BUILD_DIR)/8_eco_vt.odb FORCE
 $(FINAL_VIEWS) &: $(STAMP_DIR)/finish.sha
 	$(call run_stage,9_final,$(OPENROAD) flow/finish.tcl,$(FINAL_VIEWS))
 	$(call check_matched,9_final,$(FINAL_VIEWS))
+
+# ------------------------------------------------------------------
+# Row orientation check and repair on planted faults
+# ------------------------------------------------------------------
+
+# Two cells of the legalized placement turned the wrong way for their
+# rows: the check that the global route and final stages run must stop
+# on them, and the global route's repair must turn them back.
+.PHONY: row-orientation-bad
+row-orientation-bad: $(BUILD_DIR)/4_place.odb
+	ODB=$(BUILD_DIR)/4_place.odb openroad -exit -no_splash -threads 1 tests/cases/row_orientation_faults.tcl

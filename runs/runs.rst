@@ -37,6 +37,7 @@ r17c   2026-12-24  de47b03      global rt.   +3.0        0           -4.7 (f)   
 r17d   2026-12-24  58d1601      global rt.   +8.6        0           +9.5 (f)   0         --     --           97,161
 r17e   2026-12-24  a377950      global rt.   +7.3        0           +8.9 (f)   0         --     --           97,024
 r17f   2026-12-24  d7aa02a+     global rt.   +9.9        0           +7.1 (f)   0         --     --           96,249
+r18    2026-12-24  eee6695      swaps        +7.9        0           +5.2 (f)   0         --     13,123       98,564
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -131,3 +132,12 @@ database that the new mirroring wrote from release 1.0.1's placement; its
 records cover the fixed core (r17_fixed_core.rst), the mirroring
 (r17_mirroring.rst) and the pin access of the ECO route
 (r17_eco_pin_access.rst).
+
+Run r18 (record r18_release_attempt.rst) was the first release 1.1
+build, from a fresh clone at eee6695 in a new, empty build folder. Its
+row gives the threshold-voltage stage's own report on the extracted
+layout, and the cells and area of that database; the final stage then
+stopped on 59 repair buffers in the wrong orientation for their rows, so
+no sign-off ran. Its placement, tree and global route databases equal
+run r17e's.
+

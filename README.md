@@ -308,6 +308,7 @@ needs a layout, so it is judged by `make signoff`, not by CI.
 | `make slvt-share`, `make utilization` | SLVT share of cells, utilization at the floorplan and after |
 | `make bump-sources` | regenerates the supply bump feed points of the drop analysis |
 | `make check-floorplan` | floorplan and scan targets on the globally placed design |
+| `make row-orientation-bad` | two cells of the legalized placement turned the wrong way for their rows: the orientation check of the global route and final stages must stop (FLW-0153) and the global route's repair must turn both back |
 | `make floorplan-stops-bad` | the floorplan on a core off the site grid and on one 19.98 um wider, from scratch copies of the flow: each must stop with its own message (FLW-0131, FLW-0132) |
 | `make pin-map` | pin map by edge and layer from the floorplan database (interface notes, section 5.1) |
 | `make test-model`, `make vectors` | reference model tests, test vectors |
