@@ -56,14 +56,22 @@ power that their Liberty states.
 
 Release 1.1 is under way and not signed off. Its RTL (commit d356573)
 carries slot 7 of a standard flit whole as split flits, and its bench,
-coverage and mutant runs pass in CI. Its layout has been taken to the
-global route in release 1.0.1's outline with the fixed core, the
-mirroring kept to the route and the staging macros' own M7 straps (run
-r17e: setup +7.3 ps, hold +8.9 ps, no overflow, the route settling with
-0.20 of M6 and M7 held back, drop estimate 2.09% and 2.15% at the
-staging macros). The detailed route, the ECO stage and `make signoff`
-have not been run on it. The table above gives release 1.0.1's figures,
-the last signed-off release.
+coverage and mutant runs pass in CI. Its layout, in release 1.0.1's
+outline with the fixed core, the mirroring kept to the route and the
+staging macros' own M7 straps, reached the global route in run r17e
+(setup +7.3 ps, hold +8.9 ps, no overflow, the route settling with 0.20
+of M6 and M7 held back, drop estimate 2.09% and 2.15% at the staging
+macros). The first release build from a fresh clone (run r18,
+runs/r18_release_attempt.rst) repeated r17e's databases to the global
+route, routed with no marker, and after both ECO rounds and the
+threshold-voltage swaps read setup +7.9 ps and hold +5.2 ps; each ECO
+route ended in one attempt. Its final stage then stopped in the grid
+check on 59 repair buffers that the global route's incremental
+legalization had left in the wrong orientation for their rows. The
+global route now turns such cells and checks every cell; the release
+build is to be made again from that commit. No sign-off has run on
+release 1.1, and the table above gives release 1.0.1's figures, the last
+signed-off release.
 
 Release 1.0.1, commit 1aed6f7, is signed off: one make from a fresh
 clone in a new build folder (`make droute`, then `make signoff`, so that
@@ -96,8 +104,8 @@ macros as sign-off does (it now reads 2.75% and 2.91% on release
 With that grid rebuilt on a copy of release 1.0.1's routed database,
 sign-off's drop check reads 2.08% and 2.12%, and the global route still
 settles with 0.20 of M6 and M7 held back on two placements. The figures
-above are release 1.0.1's, built with the earlier grid; no layout has
-yet been routed with the new one.
+above are release 1.0.1's, built with the earlier grid; run r18 routed
+a layout with the new one but stopped before sign-off's drop check.
 
 In both ECO rounds of release 1.0.1 the first route attempt stopped
 because the scan enable pin of `u_tx_b/fifo_data[23]` had no access
