@@ -149,6 +149,23 @@ Both ECO routes ended in one attempt, where release 1.0.1's first
 attempts stopped on DRT-1231 and cost 2,118 s: commit fcf561b's
 unrouting of nets cut on their own pin served in both rounds.
 
+.. figure:: r18_trunk.png
+   :width: 450
+
+   The pclk trunk after the swaps (``make layout-png LAYOUT_VIEW=trunk
+   LAYOUT_WIDTH=900`` on 8_eco_vt.odb): the root at the pclk pin in the
+   south-west corner, 105 trunk and pad buffers with their nets (red) to
+   the gate copies, the two staging columns of four macros each on the
+   midline and the retry macros on the east edge.
+
+.. figure:: r18_density.png
+   :width: 450
+
+   Placement density after the global route (``LAYOUT_VIEW=density`` on
+   6_groute.odb), macros counted as full. The staging columns' channels
+   and the strip between the retry macros stay nearly empty, and the
+   logic reads 50 to 80% in most bins.
+
 The gap between repair and extraction
 -------------------------------------
 

@@ -38,6 +38,11 @@ set options [list \
 # drawn there (offscreen), and the script goes on when it is saved.
 proc draw_picture {} {
   global view width area options
+  if {$view ne "cells"} {
+    # The trunk and the heat map are read against the macros alone: every
+    # standard cell drawn hides them and triples the file.
+    lappend options -display_option {{Instances/StdCells/*} false}
+  }
   if {$view eq "trunk"} {
     draw_trunk
   }
