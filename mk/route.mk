@@ -142,3 +142,38 @@ $(FINAL_VIEWS) &: $(STAMP_DIR)/finish.sha
 .PHONY: row-orientation-bad
 row-orientation-bad: $(BUILD_DIR)/4_place.odb
 	ODB=$(BUILD_DIR)/4_place.odb openroad -exit -no_splash -threads 1 tests/cases/row_orientation_faults.tcl
+
+# ------------------------------------------------------------------
+# Where an ECO round's setup gap comes from
+# ------------------------------------------------------------------
+
+# ECO_ROUND=8_eco (the first round, default) or 8_eco_2. Times the
+# round's routed database at the slow corner in three views of its
+# parasitics (scripts/eco_gap.tcl): as the repair saw them when it
+# stopped, with the nets that the round changed at their extracted
+# values, and fully extracted. The differences split the gap between the
+# repair's reading and the extraction into the repair's own steps after
+# its setup pass, the estimate's error on the nets that it changed and
+# the coupling of rerouted neighbours. GAP_TO may name endpoint pins
+# whose worst paths are reported in each view. Needs the round's
+# before and after SPEF files, which the ECO stage keeps.
+ECO_ROUND   ?= 8_eco
+ECO_GAP_DIR  = build/eco_gap/$(ECO_ROUND)
+.PHONY: eco-gap
+eco-gap:
+	@mkdir -p $(ECO_GAP_DIR)
+	@for f in $(BUILD_DIR)/$(ECO_ROUND).odb $(BUILD_DIR)/$(ECO_ROUND)_before.spef $(BUILD_DIR)/$(ECO_ROUND)_after.spef; do \
+	  [ -f $$f ] || { echo "eco-gap: $$f is missing"; exit 1; }; done
+	$(PYTHON) scripts/eco_gap.py $(BUILD_DIR)/$(ECO_ROUND)_before.spef $(BUILD_DIR)/$(ECO_ROUND)_after.spef \
+	  $(ECO_GAP_DIR)/repair.spef $(ECO_GAP_DIR)/merged.spef | tee $(ECO_GAP_DIR)/classes.txt
+	@for view in repair hybrid extracted; do \
+	  echo "eco-gap: view $$view, log $(ECO_GAP_DIR)/$$view.log"; \
+	  GAP_ODB=$(BUILD_DIR)/$(ECO_ROUND).odb GAP_VIEW=$$view GAP_REPAIR=$(ECO_GAP_DIR)/repair.spef \
+	  GAP_MERGED=$(ECO_GAP_DIR)/merged.spef GAP_AFTER=$(BUILD_DIR)/$(ECO_ROUND)_after.spef \
+	  GAP_END=$(ECO_GAP_DIR)/$$view.end GAP_PATHS=$(ECO_GAP_DIR)/$$view.paths GAP_TO='$(GAP_TO)' NUM_THREADS=2 \
+	    openroad -exit -no_splash -threads 2 scripts/eco_gap.tcl > $(ECO_GAP_DIR)/$$view.log 2>&1 \
+	    || { tail -20 $(ECO_GAP_DIR)/$$view.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/eco_gap.py --compare $(ECO_GAP_DIR)/repair.end $(ECO_GAP_DIR)/hybrid.end \
+	  $(ECO_GAP_DIR)/extracted.end | tee $(ECO_GAP_DIR)/eco_gap.txt
+	@rm -f $(ECO_GAP_DIR)/repair.spef $(ECO_GAP_DIR)/merged.spef

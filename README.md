@@ -312,6 +312,7 @@ needs a layout, so it is judged by `make signoff`, not by CI.
 | `make reset-x` | four-state Icarus simulation: no control output unknown after reset |
 | `make clock-insertion` | pclk insertion and skew at every sink, per branch (CORNER=slow, typical, fast) |
 | `make trunk-nets` | each pclk trunk net's rule, span and extracted capacitance; the nets that lost their rule against those that kept it, and a SPEF copy with their capacitance scaled to the others' for timing the difference |
+| `make eco-gap` | where an ECO round's setup gap comes from: the round's routed netlist timed as its repair saw it, with the nets that it changed extracted, and fully extracted (ECO_ROUND=8_eco or 8_eco_2; GAP_TO names endpoints to compare) |
 | `make idle-power` | idle against full-load standard-cell power on the routed netlist |
 | `make slvt-share`, `make utilization` | SLVT share of cells, utilization at the floorplan and after |
 | `make bump-sources` | regenerates the supply bump feed points of the drop analysis |
