@@ -38,6 +38,7 @@ r17d   2026-12-24  58d1601      global rt.   +8.6        0           +9.5 (f)   
 r17e   2026-12-24  a377950      global rt.   +7.3        0           +8.9 (f)   0         --     --           97,024
 r17f   2026-12-24  d7aa02a+     global rt.   +9.9        0           +7.1 (f)   0         --     --           96,249
 r18    2026-12-24  eee6695      swaps        +7.9        0           +5.2 (f)   0         --     13,123       98,564
+r19    2026-12-24  154cea0      sign-off     +6.4        0           +4.4 (f)   0         0      13,122       98,540
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -141,3 +142,11 @@ stopped on 59 repair buffers in the wrong orientation for their rows, so
 no sign-off ran. Its placement, tree and global route databases equal
 run r17e's.
 
+Run r19 (record r19_release_attempt.rst) was the second release 1.1
+build, from a fresh clone at 154cea0 in a new, empty build folder. Its
+row gives sign-off's figures on the extracted layout. Sign-off failed on
+four checks (slew at the fast corner on one net's sinks, clock slew at
+the typical corner on one leaf net, six undecided registers in the
+equivalence check, and registers without a partner in the RTL
+check), so the run signs nothing off. Its databases up to the global
+route equal run r18's and the global route with the fix.
