@@ -58,20 +58,23 @@ Release 1.1 is under way and not signed off. Its RTL (commit d356573)
 carries slot 7 of a standard flit whole as split flits, and its bench,
 coverage and mutant runs pass in CI. Its layout, in release 1.0.1's
 outline with the fixed core, the mirroring kept to the route and the
-staging macros' own M7 straps, reached the global route in run r17e
-(setup +7.3 ps, hold +8.9 ps, no overflow, the route settling with 0.20
-of M6 and M7 held back, drop estimate 2.09% and 2.15% at the staging
-macros). The first release build from a fresh clone (run r18,
-runs/r18_release_attempt.rst) repeated r17e's databases to the global
-route, routed with no marker, and after both ECO rounds and the
-threshold-voltage swaps read setup +7.9 ps and hold +5.2 ps; each ECO
-route ended in one attempt. Its final stage then stopped in the grid
-check on 59 repair buffers that the global route's incremental
-legalization had left in the wrong orientation for their rows. The
-global route now turns such cells and checks every cell; the release
-build is to be made again from that commit. No sign-off has run on
-release 1.1, and the table above gives release 1.0.1's figures, the last
-signed-off release.
+staging macros' own M7 straps, has been built twice from a fresh clone.
+Run r18 (runs/r18_release_attempt.rst) stopped at the final grid check
+on 59 repair buffers in the wrong orientation for their rows, which the
+global route now turns and checks. Run r19 (runs/r19_release_attempt.rst,
+commit 154cea0) built every stage and view and ran sign-off: setup
++6.4 ps at the slow corner, hold +4.4 ps at the fast corner, pclk
+insertion 335.3 ps with 55.2 ps of skew, the drop 2.08% and 2.12% (from
+2.73% and 2.92%), no judged DRC marker, LVS clean, idle power 3.7%, and
+both ECO routes in one attempt. Sign-off gave SIGNOFF FAIL on four
+checks that the flow did not see: slew 6 ps over the limit at the fast
+corner on the sinks of one 105-sink net after the second ECO round,
+clock slew 73 ps against 60 ps at the typical corner on one leaf net
+that reaches two flops 100 um away, six registers of port B's ingress
+undecided in the equivalence check, and five RTL registers without a
+partner in the netlist in the RTL check. These are to be fixed at their
+causes and the release build made again. The table above gives release
+1.0.1's figures, the last signed-off release.
 
 Release 1.0.1, commit 1aed6f7, is signed off: one make from a fresh
 clone in a new build folder (`make droute`, then `make signoff`, so that
@@ -104,8 +107,8 @@ macros as sign-off does (it now reads 2.75% and 2.91% on release
 With that grid rebuilt on a copy of release 1.0.1's routed database,
 sign-off's drop check reads 2.08% and 2.12%, and the global route still
 settles with 0.20 of M6 and M7 held back on two placements. The figures
-above are release 1.0.1's, built with the earlier grid; run r18 routed
-a layout with the new one but stopped before sign-off's drop check.
+above are release 1.0.1's, built with the earlier grid; run r19's
+sign-off, on a routed layout with the new one, reads 2.08% and 2.12%.
 
 In both ECO rounds of release 1.0.1 the first route attempt stopped
 because the scan enable pin of `u_tx_b/fifo_data[23]` had no access
@@ -134,7 +137,12 @@ without touching a wire, and times the result on the exact extracted
 values: 62 swaps took r14's database to +4.0 ps, and 6 took r15's to
 +3.3 ps, with hold kept at +5.0 ps. In release 1.0.1 the stage took 13
 cells to SLVT and setup from -3.0 ps to +9.8 ps, with hold kept at
-+3.0 ps.
++3.0 ps. `make eco-gap` splits the gap between a repair's reading and the
+extraction of its route: in run r19 all of it (38 ps in the first
+round, 22 ps in the second) lies in the nets that the round made or
+changed, which the repair times with the placement estimate, and a
+resized pin sends its whole net back to the estimate; the coupling of
+rerouted neighbours moved the worst slack by 0.2 ps at most.
 
 A clean rebuild of release 1.0's inputs stopped at the global route,
 one track over in four gcells above the east staging column (run r16,
