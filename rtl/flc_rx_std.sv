@@ -539,19 +539,24 @@ module flc_rx_std (
     // ===============================================================
 
     // A flit cut short by a new start is lost like a CRC failure. Its
-    // pulses wait for a cycle with no verdict, so that no count is lost.
-    logic cut_pending;
-    logic cut_report;
+    // pulses wait until the flit before it has no verdict outstanding
+    // and for a cycle with no other verdict, so that the link sees the
+    // two flits in order and no count is lost. Cuts that wait together
+    // are counted, and each is reported in a cycle of its own. The count
+    // cannot wrap: a held flit's verdict comes fewer than eight cycles
+    // after its last beat, and each cut flit takes at least one beat.
+    logic [2:0] cut_count;
+    logic       cut_report;
 
-    assign cut_report = cut_pending && !done && !fec_verdict_valid;
+    assign cut_report = (cut_count != 3'd0) && !held && !done && !fec_verdict_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            cut_pending <= 1'b0;
-        end else if (cut_short) begin
-            cut_pending <= 1'b1;
-        end else if (cut_report) begin
-            cut_pending <= 1'b0;
+            cut_count <= 3'd0;
+        end else if (cut_short && !cut_report) begin
+            cut_count <= cut_count + 3'd1;
+        end else if (!cut_short && cut_report) begin
+            cut_count <= cut_count - 3'd1;
         end
     end
 
@@ -574,6 +579,6 @@ module flc_rx_std (
     // egress NOP rule counts only flits that can be forwarded.
     assign ingress_busy = (valid_q && start_q && !first_nop) || (receiving && !arrived_nop) || (slot_used != 8'd0);
     assign busy         = valid_q || receiving || (slot_used != 8'd0) || done || step_ten || step_eleven
-                          || fec_busy || cut_pending;
+                          || fec_busy || (cut_count != 3'd0);
 
 endmodule
