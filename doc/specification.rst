@@ -384,8 +384,9 @@ which a held odd half gets its final verdict.
 Each B flit starts five cycles after the last beat of its A flit, and never
 before the previous B flit ends, so flits never reorder and staging absorbs
 any lag. In L0p on port A the offset counts from the actual last beat. A
-held half 0 delays the start until B beat 0 is steered in or after the
-cycle of its final verdict, and the lag lasts until a gap on port A.
+held half 0 delays the flit until the cycle after its final verdict, so its
+B beat 0 is on the pins in cycle 18 when port B is idle. The lag lasts until
+a gap on port A.
 
 5.2 Decisions and the table
 ---------------------------
@@ -420,8 +421,9 @@ the failure wins, so that flit is discarded too.
 
 In the replayed flit, slots 0 to 6 are dropped, slot 7 is taken whole from
 both halves and the odd half is forwarded, in a B flit of its own. Such a
-flit starts only once its half 1 is released, so a held half 1 delays its
-B beat 0 like a held half 0. If the replayed flit's half 0 fails, slot 7
+flit leaves only once its half 1 is released. A held half 1 delays it by
+six cycles, like a held half 0, and its B beat 0 is on the pins in cycle 18
+when port B is idle. If the replayed flit's half 0 fails, slot 7
 cannot be rebuilt, and if its half 1 fails again, nothing is sent. In both cases the flit is discarded while the
 first NAK is still outstanding, so no second NAK is sent, and the partner's
 replay timer resends the flit.
@@ -1143,9 +1145,9 @@ schedule started its B flit before the verdict.
    leaves and takes a B sequence number.
 
 The rule was changed so that a replayed flit with the drop-even flag set and
-a held half 1 waits, like a held half 0, until B beat 0 can be steered in
-the cycle of its final verdict, and is discarded if the verdict fails. This
-costs three cycles on such replays only.
+a held half 1 waits, like a held half 0, until the cycle after its final
+verdict, and is discarded if the verdict fails. This costs six cycles on
+such replays only.
 
 11.4.5 Directed tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

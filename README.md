@@ -200,17 +200,12 @@ behind a split flit in a full-rate burst leave eight cycles late until a
 gap on port B, and traffic in which every flit is split is carried at
 half rate (500 accepted B beats per kcycle in the bench run `split_all`).
 
-Two schedules of the RTL at df40e35 differ from the specification's
-text, as seen in directed simulations at the ports outside the bench:
-an A flit whose half 0 fails its raw CRC and is corrected, and the
-replay of an odd-half failure whose half 1 is held and corrected, reach
-port B's pins 18 cycles after A beat 0. Sections 5.1 and 11.4.4 give 15
-(B beat 0 steered in the cycle of the held half's final verdict, cycle
-13); the RTL starts the flit in cycle 14, after that verdict. The port A
-ingress also passes a held half 0 flit's ack and NAK to the link eight
-cycles after a clean flit's, where section 4.5 gives four. No limit of
-the requirements covers these flits (the 13-cycle limit is for error-free
-traffic), and no bench test checks them yet.
+The port A ingress of the RTL at df40e35 passes a held half 0 flit's ack
+and NAK to the link eight cycles after a clean flit's, where section 4.5
+of the specification gives four, as seen in directed simulations at the
+ports outside the bench. No limit of the requirements covers these flits
+(the 13-cycle limit is for error-free traffic), and no bench test checks
+them yet.
 
 The bench runs `reset_pclk,reset_pclk_access,reset_cfg` and
 `registers,reset_pclk_brief` sweep a pclk reset over a register access at
