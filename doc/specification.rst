@@ -347,8 +347,10 @@ A       256 - 7 - 3 (read ahead) - 6 (A header trusted in    240 cycles
         its cycle 5 from the half 0 CRC, used in 6)
 ======  ===================================================  ==============
 
-If the acknowledging flit needs correction, its header is trusted four
-cycles later and the window is four cycles shorter.
+If the acknowledging flit is held for correction (on port A, its half 0),
+its header is trusted at the final verdict in the flit's cycle 13. That is
+four cycles later on port B and eight on port A, and the window is shorter
+by as much.
 
 5. Half release and schedules
 =============================

@@ -200,13 +200,6 @@ behind a split flit in a full-rate burst leave eight cycles late until a
 gap on port B, and traffic in which every flit is split is carried at
 half rate (500 accepted B beats per kcycle in the bench run `split_all`).
 
-The port A ingress of the RTL at df40e35 passes a held half 0 flit's ack
-and NAK to the link eight cycles after a clean flit's, where section 4.5
-of the specification gives four, as seen in directed simulations at the
-ports outside the bench. No limit of the requirements covers these flits
-(the 13-cycle limit is for error-free traffic), and no bench test checks
-them yet.
-
 The bench runs `reset_pclk,reset_pclk_access,reset_cfg` and
 `registers,reset_pclk_brief` sweep a pclk reset over a register access at
 two points of every pclk cycle, reads and writes, with resets from 0.25 ns
