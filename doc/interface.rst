@@ -392,6 +392,8 @@ Chains                      Flops   Clock     Bit at scan_out after a full shift
 15                          84      cfg_clk   as shifted in
 ==========================  ======  ========  ======================================
 
+A full load of the longest chain takes 450 cycles of scan_clk.
+
 SDFH has only an inverting output, so every flop inverts the bit that it
 passes on. A chain with an odd number of flops returns each bit inverted,
 and the values held along a chain alternate in polarity. The pattern
@@ -401,10 +403,9 @@ A shift needs scan_mode and scan_en high. scan_mode selects scan_clk at both
 root muxes, so scan_clk clocks the pclk and cfg_clk trees, and it holds every
 reset synchronizer inactive, so pclk_rst_n and cfg_rst_n have no effect.
 scan_en selects the scan input of every flop and opens every clock gate
-through its test enable. scan_clk runs at 100 MHz, and a full load of the
-longest chain takes 446 cycles. The constraints cover shift and the
-functional mode only. Capture, with scan_mode high and scan_en low, is not
-constrained.
+through its test enable. scan_clk runs at 100 MHz. The constraints cover
+shift and the functional mode only. Capture, with scan_mode high and
+scan_en low, is not constrained.
 
 5.6 Supply
 ----------

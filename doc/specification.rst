@@ -674,7 +674,7 @@ Macros
   80 to 85 ps into the 50 fF of a macro's two clock pins.
 
 cfg_clk
-  cfg_clk has no trunk. Its 86 flops lie beside the north pin, and the
+  cfg_clk has no trunk. Its flops lie beside the north pin, and the
   tool builds one tree from its root mux.
 
 The insertion target from the pclk pin to any sink at the slow corner is
@@ -861,15 +861,8 @@ north along the east half, so that it starts and ends near its pins on the
 north edge. Chain 15 takes the cfg_clk flops in nearest-neighbour order from
 scan_in[15]. A synchronizer's first stage is followed in its chain by its
 own second stage. SDFH has only an inverting output, so every flop inverts
-the shifted bit.
-
-==========  ======  ==========================================
-Chains      Flops   Clock
-==========  ======  ==========================================
-0           445     pclk
-1 to 14     446     pclk
-15          86      cfg_clk
-==========  ======  ==========================================
+the shifted bit. The length of each chain, as built, and the time of a full
+load are given in the Vervet-FLC Interface document, section 5.5.
 
 11. Verification
 ================
