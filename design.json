@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=l0p_a,l0p_b",
       "+test=errors_a,odd_replay_latency,cut_flits,failing_duplicates",
-      "+test=errors_b",
+      "+test=errors_b,held_cut_nak,held_cut_twice",
       "+test=replay,nak_replay_start,timeout_zero",
       "+test=overflow,staging_discard,odd_overflow",
       "+test=oneway",

@@ -3711,6 +3711,122 @@ module vervet_flc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: a cut flit behind a held flit
+  // ------------------------------------------------------------------
+
+  // Flit k has one bad byte at the given location, so it is held for
+  // correction and gets its final verdict only after flit k+1 has begun.
+  // Flit k+1 is cut by the rx_start of flit k+2, and k+2 to k+7 follow at
+  // full rate. The cut must raise exactly one NAK, for k+1, which holds
+  // until the partner's replay of k+1 arrives, so the flits behind the cut
+  // raise none. With two cuts, k+2 is cut by k+3 as well. A negative
+  // location leaves flit k clean. With busy set, the other partner sends
+  // at the same time and the NAK rides a payload flit rather than a NOP.
+  task automatic held_cut(flc_partner p, flc_partner other, int location, int beats, int cuts, bit busy);
+    string     port = (p.port == PORT_A) ? "A" : "B";
+    bit [15:0] crc_address = (p.port == PORT_A) ? ADDR_A_CRC : ADDR_B_CRC;
+    bit [15:0] corrected_address = (p.port == PORT_A) ? ADDR_A_CORRECTED : ADDR_B_CORRECTED;
+    bit [15:0] naks_address = (p.port == PORT_A) ? ADDR_A_NAKS : ADDR_B_NAKS;
+    bit [15:0] status_address = (p.port == PORT_A) ? ADDR_A_STATUS : ADDR_B_STATUS;
+    string     held = (location < 0) ? "clean flit" : (p.port == PORT_A) ? $sformatf("half %0d held", location / 128) :
+                      "flit held";
+    string     cut = (cuts == 1) ? "next flit" : "next two flits";
+    string     traffic = busy ? ", other port busy" : "";
+    string     what = $sformatf("port %s, %s, %s cut after %0d beats%s", port, held, cut, beats, traffic);
+    bit [31:0] crc_before;
+    bit [31:0] crc_after;
+    bit [31:0] corrected_before;
+    bit [31:0] corrected_after;
+    bit [31:0] naks_before;
+    bit [31:0] naks_after;
+    bit [31:0] status;
+    bit [5:0]  cut_seq = p.next_seq + 6'd3;
+    int        first_note = p.rx_log.size();
+    int        nak_replays_before = p.nak_replays;
+    int        timer_replays_before = p.timer_replays;
+    int        delivered_before = other.received_payload;
+    int        nak_flits = 0;
+    inject_t   e;
+
+    reg_read(crc_address, crc_before);
+    reg_read(corrected_address, corrected_before);
+    reg_read(naks_address, naks_before);
+
+    // two clean flits, the held flit, the cut flits and the rest
+    if (location >= 0)
+      p.inject(error_at(cut_seq - 6'd1, location, 8'h5A));
+    for (int k = 0; k < cuts; k++) begin
+      e = error_at(cut_seq + 6'(k), 0, 0);
+      e.count     = 0;
+      e.cut_after = beats;
+      p.inject(e);
+    end
+    p.push_random(10);
+    if (busy)
+      other.push_random(10);
+    drain(3000, what);
+
+    // NAKs in the block's headers
+    for (int k = first_note; k < p.rx_log.size(); k++)
+      if (p.rx_log[k].nak) begin
+        nak_flits++;
+        if (p.rx_log[k].ack != cut_seq)
+          check_fail($sformatf("%s: NAK at cycle %0d names seq %0d, expected %0d", what, p.rx_log[k].beat0,
+                               p.rx_log[k].ack, cut_seq));
+      end
+    if (nak_flits != 1)
+      check_fail($sformatf("%s: %0d flits left port %s with a NAK, expected 1", what, nak_flits, port));
+    if (p.nak_replays - nak_replays_before != 1 || p.timer_replays != timer_replays_before)
+      check_fail($sformatf("%s: partner replayed %0d times on a NAK and %0d times on its timer, expected once on a NAK",
+                           what, p.nak_replays - nak_replays_before, p.timer_replays - timer_replays_before));
+    if (other.received_payload - delivered_before != 10)
+      check_fail($sformatf("%s: the other port delivered %0d flits, expected 10", what,
+                           other.received_payload - delivered_before));
+
+    // Counters and status
+    reg_read(crc_address, crc_after);
+    reg_read(corrected_address, corrected_after);
+    reg_read(naks_address, naks_after);
+    reg_read(status_address, status);
+    if (naks_after - naks_before != 1)
+      check_fail($sformatf("%s: %s_NAKS_SENT counted %0d, expected 1", what, port, naks_after - naks_before));
+    if (crc_after - crc_before != cuts)
+      check_fail($sformatf("%s: %s_CRC_ERRORS counted %0d, expected %0d", what, port, crc_after - crc_before, cuts));
+    if (corrected_after - corrected_before != (location >= 0))
+      check_fail($sformatf("%s: %s_CORRECTED counted %0d, expected %0d", what, port, corrected_after - corrected_before,
+                           location >= 0));
+    if (status[7] || status[13:8] != p.next_seq)
+      check_fail($sformatf("%s: %s_STATUS reads %08h after the replay, expected no NAK outstanding and expected_seq %0d",
+                           what, port, status, p.next_seq));
+    $display("%s: %0d NAK flits, NAKS_SENT +%0d, CRC_ERRORS +%0d", what, nak_flits, naks_after - naks_before,
+             crc_after - crc_before);
+  endtask
+
+  task automatic test_held_cut_nak();
+    for (int beats = 1; beats < 8; beats++)
+      held_cut(expander, host, 40, beats, 1, beats % 2 == 0);
+    for (int beats = 1; beats < 8; beats++) begin
+      held_cut(host, expander, 40, beats, 1, beats % 2 == 0);
+      held_cut(host, expander, 170, beats, 1, beats % 2 == 1);
+    end
+    sequence_errors(DIR_AB, "held_cut_nak");
+    sequence_errors(DIR_BA, "held_cut_nak");
+  endtask
+
+  // Two cuts in a row, behind a held flit and behind a clean one
+  task automatic test_held_cut_twice();
+    for (int beats = 1; beats < 8; beats++) begin
+      held_cut(expander, host, 40, beats, 2, beats % 2 == 0);
+      held_cut(expander, host, -1, beats, 2, beats % 2 == 1);
+      held_cut(host, expander, 40, beats, 2, beats % 2 == 0);
+      held_cut(host, expander, 170, beats, 2, beats % 2 == 1);
+      held_cut(host, expander, -1, beats, 2, beats % 2 == 0);
+    end
+    sequence_errors(DIR_AB, "held_cut_twice");
+    sequence_errors(DIR_BA, "held_cut_twice");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run control
   // ------------------------------------------------------------------
 
@@ -3820,6 +3936,8 @@ module vervet_flc_tb;
         "cut_flits":         test_cut_flits();
         "failing_duplicates": test_failing_duplicates();
         "odd_overflow":      test_odd_overflow();
+        "held_cut_nak":      test_held_cut_nak();
+        "held_cut_twice":    test_held_cut_twice();
         default:             check_fail($sformatf("unknown test %s", tests[k]));
       endcase
       drain(10000, $sformatf("end of test %s", tests[k]));
