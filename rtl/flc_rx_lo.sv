@@ -490,18 +490,22 @@ module flc_rx_lo (
 
     // A flit cut short by a new start is lost; its reject waits for the
     // older flit in the back stage so that the link sees them in order.
-    logic abandon_pending;
-    logic abandon_reject;
+    // Cuts that wait together are counted, and each is reported in a
+    // cycle of its own. The count cannot wrap: the back stage holds a
+    // flit fewer than eight cycles after its last beat, and each cut
+    // flit takes at least one beat.
+    logic [2:0] abandon_count;
+    logic       abandon_reject;
 
-    assign abandon_reject = abandon_pending && !back_valid;
+    assign abandon_reject = (abandon_count != 3'd0) && !back_valid;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            abandon_pending <= 1'b0;
-        end else if (abandon) begin
-            abandon_pending <= 1'b1;
-        end else if (abandon_reject) begin
-            abandon_pending <= 1'b0;
+            abandon_count <= 3'd0;
+        end else if (abandon && !abandon_reject) begin
+            abandon_count <= abandon_count + 3'd1;
+        end else if (!abandon && abandon_reject) begin
+            abandon_count <= abandon_count - 3'd1;
         end
     end
 
@@ -737,7 +741,7 @@ module flc_rx_lo (
     assign ingress_busy = (beat_first && !first_nop) || (front_active && !front_nop) || (back_valid && !back_nop)
                           || (occupied != 8'h00);
     assign busy         = valid_q || front_active || back_valid || (occupied != 8'h00)
-                          || syndrome_valid || decoder_busy || abandon_pending || header_valid
+                          || syndrome_valid || decoder_busy || (abandon_count != 3'd0) || header_valid
                           || accept || reject || duplicate || event_crc_error || event_corrected
                           || event_overflow || event_seq_error;
 
