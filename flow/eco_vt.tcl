@@ -59,6 +59,24 @@ foreach lib [concat $fast_libs $macro_libs] {
 # figures read -1,611.6 ps on run r14's layout while its path reports
 # and a new session read +4.0 ps.
 read_db [expr {$vt_phase eq "swap" ? "$build_dir/$vt_input.odb" : "${vt_prefix}_swapped.odb"}]
+
+# Extraction runs in a session of its own (see flow/eco.tcl). No
+# estimate is loaded under the SPEF: no net changes in this stage, and a
+# net without extracted values would stop it below.
+set spef_file ${vt_prefix}_input.spef
+if {$vt_phase eq "swap" && [catch {exec env EXTRACT_ODB=$build_dir/$vt_input.odb EXTRACT_SPEF=$spef_file NUM_THREADS=$num_threads \
+    openroad -exit -no_splash -threads $num_threads flow/extract.tcl >& $spef_file.log} message]} {
+  puts [exec tail -n 20 $spef_file.log]
+  utl::error FLW 702 "extraction of $vt_input failed, see $spef_file.log"
+}
+read_spef -corner slow $spef_file
+read_spef -corner fast $spef_file
+
+# The constraints are read after the parasitics, because the port
+# budgets take as reference the register nearest the mean clock arrival
+# at the time they are read, as sign-off does on the extracted layout.
+# The parasitics are then read again, so that the loads that the
+# constraints set are timed on them.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set ::flow_scan_free 1
@@ -78,15 +96,6 @@ if {[llength $scan_pclk_inputs] != 15} {
 }
 set_input_delay {*}[at_mean_arrival pclk] -min -25 [concat $shift_hold_inputs $scan_pclk_inputs]
 
-# Extraction runs in a session of its own (see flow/eco.tcl). No
-# estimate is loaded under the SPEF: no net changes in this stage, and a
-# net without extracted values would stop it below.
-set spef_file ${vt_prefix}_input.spef
-if {$vt_phase eq "swap" && [catch {exec env EXTRACT_ODB=$build_dir/$vt_input.odb EXTRACT_SPEF=$spef_file NUM_THREADS=$num_threads \
-    openroad -exit -no_splash -threads $num_threads flow/extract.tcl >& $spef_file.log} message]} {
-  puts [exec tail -n 20 $spef_file.log]
-  utl::error FLW 702 "extraction of $vt_input failed, see $spef_file.log"
-}
 read_spef -corner slow $spef_file
 read_spef -corner fast $spef_file
 
