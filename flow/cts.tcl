@@ -184,11 +184,56 @@ proc split_far_sinks {leaf} {
   }
 }
 
+# The tree builder can also hang a flop on a net that drives leaf
+# buffers. Run r21 had five, and one shared clknet_1_0__leaf_clk_ab_clone3
+# with nine leaf buffers and, once the macros were hung on, three macro
+# buffers; its clock slew read 70 ps at the typical corner. Such flops
+# get a leaf buffer of their own on that net, which also puts them one
+# level lower, like the other flops. The builder's dummy loads
+# (clkload*) drive nothing and do not count as leaf buffers.
+set mixed_count 0
+
+proc move_flops_below {net} {
+  set flops {}
+  set leaf_master ""
+  foreach iterm [sink_pins $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match SDFH* [$master getName]]} {
+      lappend flops $iterm
+    } elseif {[string match BUF* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] ne "NULL"
+              && $leaf_master eq ""} {
+      set leaf_master $master
+    }
+  }
+  if {$leaf_master eq "" || [llength $flops] == 0} {
+    return
+  }
+  set name   "clock_split_[incr ::split_count]"
+  set buffer [odb::dbInst_create $::block $leaf_master $name]
+  set below  [new_net "${name}_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $below
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $below
+  }
+  lassign [centroid $flops] gx gy
+  place_at $buffer $gx $gy
+  incr ::mixed_count
+  utl::report [format "Net %s: %d flops beside leaf buffers moved to %s" [$net getName] [llength $flops] $name]
+}
+
+foreach root_name $tree_nets {
+  foreach leaf [leaf_nets [$block findNet $root_name]] {
+    move_flops_below $leaf
+  }
+}
 foreach root_name $tree_nets {
   foreach leaf [leaf_nets [$block findNet $root_name]] {
     split_far_sinks $leaf
   }
 }
+utl::report "Flops moved off buffer nets: $mixed_count"
 utl::report "Leaf splits: $split_count"
 
 detailed_placement
