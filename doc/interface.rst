@@ -379,20 +379,18 @@ taking a vertical strip of the core, south along its west half and back north
 along its east half, so that it starts and ends near its pins. Chain 15 holds
 the cfg_clk flops. No chain crosses a clock domain, and a synchronizer's first
 stage is followed in its chain by its own second stage. The chains of
-release 1.1's layout are listed below. The lengths follow the placement, so
+run r21's layout are listed below. The lengths follow the placement, so
 the chain list written with the layout (scan_chains.txt) is the reference.
 
 ==========================  ======  ========  ======================================
 Chains                      Flops   Clock     Bit at scan_out after a full shift
 ==========================  ======  ========  ======================================
-0, 2, 5, 7, 12              448     pclk      as shifted in
-9                           450     pclk      as shifted in
-10                          447     pclk      inverted
-1, 3, 4, 6, 8, 11, 13, 14   449     pclk      inverted
+0, 7                        448     pclk      as shifted in
+1 to 6, 8 to 14             449     pclk      inverted
 15                          84      cfg_clk   as shifted in
 ==========================  ======  ========  ======================================
 
-A full load of the longest chain takes 450 cycles of scan_clk.
+A full load of the longest chain takes 449 cycles of scan_clk.
 
 SDFH has only an inverting output, so every flop inverts the bit that it
 passes on. A chain with an odd number of flops returns each bit inverted,

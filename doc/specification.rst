@@ -700,9 +700,11 @@ The root takes about 55 ps, because the root buffer drives the first
 cells of all 20 trunk chains. The sinks stay within 57.4 ps of each
 other and 23.7 ps below the target at the slow corner. The typical
 corner reads 257.6 ps with 46.6 ps of skew, and the fast corner 222.5 ps
-with 40.7 ps. The flow stops when a flop lies more than 50 um from the
-buffer or gate that clocks it, which keeps the clock slew at the typical
-corner under its 60 ps limit (37.5 ps in release 1.1).
+with 40.7 ps. A flop that the tree builder hangs on a net beside leaf
+buffers gets a leaf buffer of its own, and the flow stops when a flop
+lies more than 50 um from the buffer or gate that clocks it. Both serve to keep
+the clock slew at the typical corner under its 60 ps limit (37.5 ps in
+release 1.1).
 
 The macros' clock pins may arrive up to 40 ps before their flops, within
 the skew target, because every macro input needs 50 ps of hold. Trunk,

@@ -41,6 +41,7 @@ r18    2026-12-24  eee6695      swaps        +7.9        0           +5.2 (f)   
 r19    2026-12-24  154cea0      sign-off     +6.4        0           +4.4 (f)   0         0      13,122       98,540
 r20    2026-12-25  df40e35..    sign-off     +15.5       0           +4.9 (f)   0         0      13,082       97,811
 1.1    2026-12-25  e6d84c6      sign-off     +15.5       0           +4.9 (f)   0         0      13,082       97,811
+r21    2026-12-25  09a3d86..    sign-off     +5.8        0           +5.1 (f)   0         0      13,134       98,460
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -160,3 +161,14 @@ when the build stopped on them; each restart rebuilt only the stages
 that its fix reached. Its row gives sign-off's figures on the extracted
 layout. Sign-off gave SIGNOFF PASS, and ``signoff run --release``
 passed.
+
+Run r21 (record r21_release_attempt.rst) laid out the RTL of 09a3d86,
+release 1.1's with two repairs of the cut flit's report, from a fresh
+clone in a new, empty build folder. Its first sign-off failed on five
+b_tx_ready paths (-6.6 ps), because the threshold-voltage stage chose
+the port budgets' reference register before it read the parasitics.
+The fix (12795ee) redid that stage and those after it. The second
+sign-off failed on the clock slew of one flop at the typical corner
+(70.0 ps against 60), which the tree stage's change of 8ecabab
+addresses; that change was not built. Its row gives sign-off's
+figures.

@@ -9,9 +9,9 @@ FEC, and sends it through the output port's retry buffer. The block is one
 flat level in ASAP7, clocked at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C), with twelve SRAM macros.
 
-![Routed layout, release 1.1](runs/release_1.1_routed.png)
+![Routed layout, run r21](runs/r21_routed.png)
 
-Layout of release 1.1 (RTL of commit df40e35, flow of commit e6d84c6)
+Layout of run r21 (RTL of commit 09a3d86, flow of commit 12795ee)
 after detailed routing, the ECO rounds and the threshold-voltage stage,
 rendered from its final database (`make layout-png`). Port logic is on
 the west, staging macros on the midline, retry macros on the east edge
@@ -20,58 +20,67 @@ the west, staging macros on the midline, retry macros on the east edge
 ## Targets and results
 
 The table gives each target of the specification with the figure
-measured and the run that made it. Release 1.1 was built from a fresh
-clone in an empty build folder, from synthesis to a complete `make
-signoff` with the hand-off views (run r20, record runs/release_1.1.rst).
-Its layout figures come from the extracted routed database after the
-ECO stage. The verdict was SIGNOFF PASS, every own script passed, and
-`signoff run --release` passed. Figures on paths that touch an SRAM
+measured on the current RTL (commit 09a3d86) and the run that made it.
+Run r21 was built from a fresh clone in an empty build folder, from
+synthesis to a complete `make signoff` with the hand-off views (record
+runs/r21_release_attempt.rst). Its layout figures come from the
+extracted routed database after the ECO stage. The verdict was SIGNOFF
+FAIL on one item, the clock slew of one flop at the typical corner,
+which stands in `signoff/pending`. Every other target was met. Release
+1.1 (run r20, record runs/release_1.1.rst) met every target with
+SIGNOFF PASS. Figures on paths that touch an SRAM
 rest on the typical-only SRAM views and are estimates, and so are the
 drop and the power, which rest on the SRAM power that their Liberty
 states.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, release 1.1 (r20) |
-| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, release 1.1 (r20) |
-| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, release 1.1 (r20) |
-| pclk setup, slow corner | slack at least 0 | +15.5 ps (typical +153.2, fast +222.4) | release 1.1 (r20) |
-| Clock-gating checks, slow corner | slack at least 0 | +11.9 ps, worst of 18 gates (u_gate_ab/u_icg), flow's final report | release 1.1 (r20) |
-| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +4.9 ps fast | release 1.1 (r20) |
-| Hold, shift mode | slack at least 0 | +4.9 ps fast, with the stream ports' hold kept | release 1.1 (r20) |
-| pclk insertion from the pin | at most 350 ps | 326.3 ps slow; 257.6 typical; 222.5 fast | release 1.1 (r20) |
-| pclk skew | at most 80 ps | 57.4 ps slow; 46.6 typical; 40.7 fast | release 1.1 (r20) |
-| Clock slew, typical corner | at most 60 ps | 37.5 ps | release 1.1 (r20) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | release 1.1 (r20) |
-| Static IR drop | at most 3% per rail | 2.08% VDD, 2.12% VSS, both at staging macros (estimate, typical SRAM power) | release 1.1 (r20) |
-| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | release 1.1 (r20) |
-| Idle power ratio | at most 15% | 3.8% on the routed netlist with its parasitics | release 1.1 (r20) |
-| SLVT share | at most 35% | 21.7% of 97,811 cells | release 1.1 (r20) |
-| Utilization at the floorplan | 50% | 50.74% (51.94% final) | release 1.1 (r20) |
-| Core aspect | height 1.25 x width | 178.74 x 223.56 um | release 1.1 (r20) |
-| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | release 1.1 (r20) |
-| Placed cells | about 50,000 (plan) | 97,811 | release 1.1 (r20) |
-| Scan chains | 16, none across a domain | 15 x 447 to 450 pclk flops, 84 cfg_clk flops; shift simulation on the final netlist passes | release 1.1 (r20) |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | release 1.1 (r20) |
-| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | release 1.1 (r20) |
+| A to B latency, error free | at most 13 cycles | 12 cycles | bench `workload`, r21 |
+| B to A latency, error free | at most 18 cycles | 15 cycles | bench `workload`, r21 |
+| Throughput each way | 1,000 beats per kcycle | 1,000 and 1,000 | bench `workload`, r21 |
+| pclk setup, slow corner | slack at least 0 | +5.8 ps (typical +116.3, fast +171.9) | r21 |
+| Clock-gating checks, slow corner | slack at least 0 | +26.4 ps, worst of 18 gates (u_gate_ba/u_icg_clone2), flow's final report | r21 |
+| Hold, every corner, func | 10 ps uncertainty, slack at least 0 | +5.1 ps fast | r21 |
+| Hold, shift mode | slack at least 0 | +5.1 ps fast, with the stream ports' hold kept | r21 |
+| pclk insertion from the pin | at most 350 ps | 338.6 ps slow; 272.6 typical; 239.4 fast | r21 |
+| pclk skew | at most 80 ps | 54.9 ps slow; 49.7 typical; 48.5 fast | r21 |
+| Clock slew, typical corner | at most 60 ps | 70.0 ps at one flop (u_rx_a/slot_byte[134]), missed; release 1.1 37.5 ps | r21, r20 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation at any corner | r21 |
+| Static IR drop | at most 3% per rail | 2.08% VDD, 2.12% VSS, both at staging macros (estimate, typical SRAM power) | r21 |
+| DRC and LVS | clean | 0 judged markers; LVS clean (no deck for devices in the kit) | r21 |
+| Idle power ratio | at most 15% | 3.8% on the routed netlist with its parasitics | r21 |
+| SLVT share | at most 35% | 21.3% of 98,460 cells | r21 |
+| Utilization at the floorplan | 50% | 50.69% (52.07% final) | r21 |
+| Core aspect | height 1.25 x width | 178.74 x 223.56 um | r21 |
+| Die within the frozen outline | at most 40,833 um2 | 40,833 um2 | r21 |
+| Placed cells | about 50,000 (plan) | 98,460 | r21 |
+| Scan chains | 16, none across a domain | 15 x 448 to 449 pclk flops, 84 cfg_clk flops; shift simulation on the final netlist passes | r21 |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | r21 |
+| Mutants caught | 85% of 30, 70% of 20 control | 93% (28 of 30) and 95% (19 of 20) | r21 |
 
 ## Status
 
-Release 1.1 is signed off. Its RTL, frozen at commit df40e35, carries
-slot 7 of a standard flit whole as split flits and seven repairs, each
-with a bench test that fails on the RTL before it (RTL freeze, below).
-Its layout flow is that of commit e6d84c6. The build (run r20, record
-runs/release_1.1.rst) ran release 1.0.1's two commands in a fresh clone
-of df40e35 with an empty build folder. It stopped twice on faults of the
-flow, at the scan stitch and in the second ECO round, and each fix was
-pulled into the clone and the command started again, which rebuilt only
-the stages that the fix reached. Sign-off gave SIGNOFF PASS (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), `signoff run --release` passed, and every own script
-passed. Its hand-off views (GDS, LEF abstract, Liberty at the slow,
-typical and fast corners from the extracted parasitics, netlist, SPEF
-and the SDC of each mode) were written from the final database by
-`make views` and are listed in its record.
+Release 1.1 is the last signed-off release (RTL df40e35, flow e6d84c6,
+run r20, record runs/release_1.1.rst). It stays buildable from commit
+ecff728, with the two commands that its record gives.
+
+The current RTL, frozen at commit 09a3d86, is release 1.1's with two
+repairs of the ingress units: on port B the reject of a flit cut short
+by a new start waits until the flit before it has its final verdict, so
+one lost flit raises one NAK, and on both ports cuts that wait together
+are each counted in CRC_ERRORS. It is not signed off yet. Run r21 laid
+it out from a fresh clone with an empty build folder (record
+runs/r21_release_attempt.rst). Its first sign-off failed on five
+b_tx_ready paths (-6.6 ps), because the threshold-voltage stage chose
+the port budgets' reference register before it read the parasitics.
+With that fixed (commit 12795ee), the second gave SIGNOFF FAIL with 27
+checks passed and one failure, the clock slew of one flop at the
+typical corner (70.0 ps against 60). The tree builder had hung the flop
+on a first-level net beside nine leaf buffers and three macro clock
+buffers. The tree stage now gives such flops a leaf buffer of their own
+(commit 8ecabab). That change was tried on r21's placement at the tree
+stage only, and the layout has to be built again from the tree stage
+on. Until then the miss stands in `signoff/pending`.
 
 Run r19's four sign-off failures were fixed at their causes. Synthesis
 now keeps every register's RTL name and stops on a generated one; the
@@ -82,8 +91,8 @@ the second repairs slew alone, and the threshold-voltage stage takes
 back swaps that raise slew and stops on any slew violation at either
 corner. With register names kept, equivalence proved every register.
 
-Release 1.0.1, commit 1aed6f7 (tag v1.0.1), was signed off the same way
-(record runs/release_1.0.1.rst) and stays buildable from its tag (RTL
+Release 1.0.1, commit 1aed6f7, was signed off the same way
+(record runs/release_1.0.1.rst) and stays buildable from that commit (RTL
 freeze, below).
 
 Release 1.0.1 differs from release 1.0 (commit 7c4f78d, signed off the
@@ -91,8 +100,8 @@ same way, record runs/release_1.0.rst) in the layout flow alone: the
 macro grid, the mirroring in sessions of its own, and the global route's
 margin report. The RTL, the constraints and the trunk are release 1.0's.
 
-The drop is the tightest margin: release 1.1 reads 2.08% on VDD and
-2.12% on VSS, both at staging macros, against 3%. Release 1.0.1 read
+The drop is the tightest margin: run r21 and release 1.1 read 2.08% on
+VDD and 2.12% on VSS, both at staging macros, against 3%. Release 1.0.1 read
 2.73% and 2.92%. Run r17 (runs/r17_grid_margin.rst) made the placement
 estimate count the macros as sign-off does and gave the staging macros
 M7 straps of their own, and the global route still settles with 0.20 of
@@ -112,7 +121,7 @@ attempt with no marker.
 
 Releases 1.0 and 1.0.1 carry the listed miss `slot7_format`, so
 `signoff run --release` was not run for them. Release 1.1 carries split
-flits in its place, the pending list is empty, and its release run
+flits in its place, its pending list was empty, and its release run
 passed.
 
 In release 1.0 the last step to the pass was the ECO stage's new
@@ -127,7 +136,10 @@ values: 62 swaps took r14's database to +4.0 ps, and 6 took r15's to
 +3.3 ps, with hold kept at +5.0 ps. In release 1.0.1 the stage took 13
 cells to SLVT and setup from -3.0 ps to +9.8 ps, with hold kept at
 +3.0 ps, and in release 1.1 it took 13 cells to SLVT and setup from
--12.3 ps to +11.9 ps. `make eco-gap` splits the gap between a repair's reading and the
+-12.3 ps to +11.9 ps. In run r21 it took 26 cells to SLVT and setup
+from -6.0 ps to +6.4 ps (sign-off +5.8 ps), once it read the
+constraints after the parasitics, so that the stream ports' budgets
+count from the register that sign-off takes as reference. `make eco-gap` splits the gap between a repair's reading and the
 extraction of its route: in run r19 all of it (38 ps in the first
 round, 22 ps in the second) lies in the nets that the round made or
 changed, which the repair times with the placement estimate, and a
@@ -190,8 +202,8 @@ trunk's rule must keep the default width (runs/r10_routed_signoff.rst).
 The trunk runs to 20 gate copies, and its nets carry the clock signal
 type and a rule of double spacing at the default width on M6 and M7.
 
-Open items are listed in `signoff/pending`, with their figures; the
-list is empty. Up to release 1.0.1 a standard flit with
+Open items are listed in `signoff/pending`, with their figures; it
+holds the clock slew of run r21. Up to release 1.0.1 a standard flit with
 data in bytes 12 to 15 of slot 7 lost that slot. The RTL of commit
 d356573 sends such a flit whole, as two latency-optimized flits in order
 (split flits, specification sections 3.3 and 5.7). Port A's partner then
@@ -242,13 +254,16 @@ neither miter is in the repository.
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit df40e35. It carries the split
-flit change of commit d356573, whose reason is the bench test
+The RTL is frozen at commit 09a3d86. It carries the
+split flit change of commit d356573, whose reason is the bench test
 `split_line`, which failed on release 1.0.1's RTL (run r17,
-runs/r17_split_flits.rst), and seven repairs whose reasons are the bench
+runs/r17_split_flits.rst), seven repairs whose reasons are the bench
 tests `nak_replay_start`, `timeout_zero`, `reset_pclk_access`,
 `reset_pclk_brief`, `odd_replay_latency`, `staging_discard`, `cut_flits`
-and `failing_duplicates`, each of which fails on the RTL of d356573.
+and `failing_duplicates`, each of which fails on the RTL of d356573,
+and two repairs of the cut flit's report whose reasons are the bench
+tests `held_cut_nak` and `held_cut_twice`, both of which fail on release
+1.1's RTL (df40e35). Release 1.1 was frozen at df40e35.
 Releases 1.0 and 1.0.1 were frozen at commit 583e4e6. The outline that 50% utilization gave
 at the floorplan of release 1.0 is below. The flow keeps it fixed
 (flow/settings.tcl) and checks that the utilization on it stays within one
@@ -262,8 +277,8 @@ point of 50%:
 After freeze, an RTL change needs a reason from a report, a review or a
 failing test.
 
-Release 1.0.1 stays buildable from its tag: `git checkout v1.0.1` (commit
-1aed6f7) in a fresh clone, then `make droute NUM_THREADS=12` and
+Release 1.0.1 stays buildable from its commit: `git checkout 1aed6f7`
+in a fresh clone, then `make droute NUM_THREADS=12` and
 `make signoff NUM_THREADS=10 SIGNOFF_ARGS=--record`, as its record gives.
 
 ## Tools
