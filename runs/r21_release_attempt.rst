@@ -190,9 +190,10 @@ The other figures of sign-off:
 - power 188.2 mW in the workload (122.1 mW in the macros, an
   estimate); wire 931,256 um; 98,460 placed cells, 13,134.2 um2.
 
-The record was not written, because the run failed, so runs/signoff.csv
-still holds release 1.1's figures. ``signoff run --release`` was not
-run.
+``--record`` wrote r21's figures to runs/signoff.csv in the build's
+clone. They were not taken into the main tree, whose runs/signoff.csv
+keeps release 1.1's record until a run passes. ``signoff run
+--release`` was not run.
 
 Own scripts
 ===========
