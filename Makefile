@@ -52,7 +52,7 @@ define run_stage
 	fi
 endef
 
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/constraints.tcl
 
 # ------------------------------------------------------------------
 # Synthesis

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/constraints.tcl
 
 set_thread_count $num_threads
 file mkdir $build_dir
@@ -41,12 +42,6 @@ if {[llength $flow_corners] > 1} {
 # ------------------------------------------------------------------
 # Helpers
 # ------------------------------------------------------------------
-
-proc read_constraints {} {
-  # The flow times shift paths in functional mode, so scan_en stays free.
-  set ::flow_scan_free 1
-  read_sdc constraints/func.sdc
-}
 
 # Cells are kept apart by a few empty sites, so that the pins of
 # neighbouring cells are reached without crowding M2 (see settings.tcl).

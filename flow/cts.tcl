@@ -415,6 +415,7 @@ foreach entry $clones {
 }
 
 check_leaf_reach "tree"
+check_mixed_leaves "tree"
 write_db $build_dir/5_cts_tree.odb
 
 # Timing repair at both corners follows in cts_repair.tcl, in a session

@@ -9,13 +9,12 @@ set flow_corners {slow fast}
 source flow/common.tcl
 
 read_db $build_dir/5_cts_tree.odb
-set ::clock_tree_built 1
-read_constraints
 set_routing_rules
 set_dont_use $dont_use_cells
 set_cell_padding $detail_pad_sites
 set_wire_rc -clock -layer M6
-estimate_parasitics -placement
+declare_clock_nets
+read_constraints_after {estimate_parasitics -placement}
 
 # ------------------------------------------------------------------
 # Timing repair

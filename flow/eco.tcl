@@ -31,10 +31,7 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner fast $lib
 }
 
-proc read_constraints {} {
-  set ::flow_scan_free 1
-  read_sdc constraints/func.sdc
-}
+source flow/constraints.tcl
 
 proc set_routing_rules {} {
   source $::platform_dir/setRC.tcl
@@ -74,8 +71,49 @@ if {$eco_phase eq "repair"} {
 }
 
 read_db $eco_db
-set ::clock_tree_built 1
-read_constraints
+set_routing_rules
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------
+
+# Extraction drops the detailed router's patches from the database in
+# memory, and run r10's final database lost every patch that way (corner
+# spacing, end-of-line and via enclosure errors at sign-off). Each
+# extraction therefore runs in a session of its own on a written
+# database, and this session only reads the SPEF.
+proc extract_layout {odb_file spef_file} {
+  set env_vars [list EXTRACT_ODB=$odb_file EXTRACT_SPEF=$spef_file NUM_THREADS=$::num_threads]
+  if {[catch {exec env {*}$env_vars openroad -exit -no_splash -threads $::num_threads flow/extract.tcl \
+      >& $spef_file.log} message]} {
+    puts [exec tail -n 20 $spef_file.log]
+    utl::error FLW 13 "extraction of $odb_file failed, see $spef_file.log"
+  }
+}
+
+proc read_parasitics {spef_file} {
+  # Nets that the repair changes lose their extracted values. Without an
+  # estimate the tool gave them wire load models (EST-0027), so that
+  # repair buffers and their nets looked free: run r14's first round read
+  # setup +0.3 ps after its repair and -63.7 ps after its route. The
+  # placement estimate is loaded first and the SPEF over it, so that
+  # only changed nets fall back to it. The global route estimate stopped
+  # the second round on routes that no longer reached every pin (RSZ-0074).
+  estimate_parasitics -placement
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
+}
+
+# The report reads the parasitics of the routed (or repaired) database,
+# the repair those of its input. The constraints are read after them
+# (see flow/constraints.tcl).
+set spef_file [expr {$eco_phase eq "report" ? "${eco_prefix}_after.spef" : "${eco_prefix}_before.spef"}]
+extract_layout $eco_db $spef_file
+declare_clock_nets
+read_constraints_after [list read_parasitics $spef_file]
 
 # Shift mode times the scan inputs of chains 0 to 14 and the stream
 # inputs against scan_clk, and reads less hold on them than functional
@@ -95,39 +133,6 @@ if {[llength $scan_pclk_inputs] != 15} {
   utl::error FLW 14 "expected 15 scan inputs on the pclk tree, found [llength $scan_pclk_inputs]"
 }
 set_input_delay {*}[at_mean_arrival pclk] -min -25 [concat $shift_hold_inputs $scan_pclk_inputs]
-set_routing_rules
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-
-# ------------------------------------------------------------------
-# Extracted parasitics
-# ------------------------------------------------------------------
-
-# Extraction drops the detailed router's patches from the database in
-# memory, and run r10's final database lost every patch that way (corner
-# spacing, end-of-line and via enclosure errors at sign-off). Each
-# extraction therefore runs in a session of its own on a written
-# database, and this session only reads the SPEF.
-proc load_parasitics {odb_file spef_file} {
-  set env_vars [list EXTRACT_ODB=$odb_file EXTRACT_SPEF=$spef_file NUM_THREADS=$::num_threads]
-  if {[catch {exec env {*}$env_vars openroad -exit -no_splash -threads $::num_threads flow/extract.tcl \
-      >& $spef_file.log} message]} {
-    puts [exec tail -n 20 $spef_file.log]
-    utl::error FLW 13 "extraction of $odb_file failed, see $spef_file.log"
-  }
-
-  # Nets that the repair changes lose their extracted values. Without an
-  # estimate the tool gave them wire load models (EST-0027), so that
-  # repair buffers and their nets looked free: run r14's first round read
-  # setup +0.3 ps after its repair and -63.7 ps after its route. The
-  # placement estimate is loaded first and the SPEF over it, so that
-  # only changed nets fall back to it. The global route estimate stopped
-  # the second round on routes that no longer reached every pin (RSZ-0074).
-  estimate_parasitics -placement
-  read_spef -corner slow $spef_file
-  read_spef -corner fast $spef_file
-}
 
 proc timing_figures {} {
   list \
@@ -142,7 +147,6 @@ proc timing_figures {} {
 # ------------------------------------------------------------------
 
 if {$eco_phase eq "report"} {
-  load_parasitics $eco_db ${eco_prefix}_after.spef
   source ${eco_prefix}_repair.tcl
   set route_state "not needed"
   set markers_after $droute_markers
@@ -179,7 +183,6 @@ if {$eco_phase eq "report"} {
   exit
 }
 
-load_parasitics $eco_db ${eco_prefix}_before.spef
 set before [timing_figures]
 lassign $before setup_wns setup_tns hold_wns hold_tns
 

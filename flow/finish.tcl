@@ -7,8 +7,6 @@ source flow/row_orient.tcl
 source flow/clock_reach.tcl
 
 read_db $build_dir/8_eco_vt.odb
-set ::clock_tree_built 1
-read_constraints
 set_routing_rules
 
 set block [ord::get_db_block]
@@ -17,6 +15,7 @@ set block [ord::get_db_block]
 # VSS rail; the stage stops on it before the fill.
 check_row_orientation "final"
 check_leaf_reach "final"
+check_mixed_leaves "final"
 
 # ------------------------------------------------------------------
 # Filler and decap
@@ -40,7 +39,6 @@ global_connect
 
 write_db  $build_dir/9_final.odb
 write_def $build_dir/9_final.def
-write_sdc $build_dir/9_final.sdc
 
 # Taps, fillers and decaps have no signal pin and stay out of the
 # netlist that simulation and equivalence read.
@@ -112,7 +110,12 @@ write_spef $build_dir/9_final.spef
 if {![file exists $build_dir/9_final.spef]} {
   utl::error FLW 7 "extraction gave no parasitics, so the design has no detailed routes"
 }
-read_spef $build_dir/9_final.spef
+
+# The constraints are read after the parasitics, as sign-off reads them
+# (see flow/constraints.tcl).
+declare_clock_nets
+read_constraints_after [list read_spef $build_dir/9_final.spef]
+write_sdc $build_dir/9_final.sdc
 
 # ------------------------------------------------------------------
 # Power grid

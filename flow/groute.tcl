@@ -19,8 +19,7 @@ set hold_margin_ps  10
 set slew_margin_pct 20
 
 read_db $build_dir/5_cts.odb
-set ::clock_tree_built 1
-read_constraints
+declare_clock_nets
 set_routing_rules
 set_dont_use $dont_use_cells
 set_cell_padding $detail_pad_sites
@@ -108,7 +107,7 @@ proc route_or_stop {args} {
 # final placement; done here as well it cost about 10 minutes and went
 # stale with the repairs below.
 route_or_stop -verbose
-estimate_parasitics -global_routing
+read_constraints_after {estimate_parasitics -global_routing}
 
 # ------------------------------------------------------------------
 # Electrical repair
