@@ -379,7 +379,7 @@ taking a vertical strip of the core, south along its west half and back north
 along its east half, so that it starts and ends near its pins. Chain 15 holds
 the cfg_clk flops. No chain crosses a clock domain, and a synchronizer's first
 stage is followed in its chain by its own second stage. The chains of
-run r21's layout are listed below. The lengths follow the placement, so
+release 1.1.1's layout (run r22) are listed below. The lengths follow the placement, so
 the chain list written with the layout (scan_chains.txt) is the reference.
 
 ==========================  ======  ========  ======================================

@@ -679,32 +679,35 @@ cfg_clk
 
 The insertion target from the pclk pin to any sink at the slow corner is
 350 ps, with 80 ps of skew. Each segment has the ceiling below, which
-covers the routed layouts of releases 1.0.1 and 1.1. The ceilings do not
-add up to the target, because padding trades trunk delay against tree
-delay: a branch with a long trunk has a short tree, and the padding
-holds every branch's sinks near the latest branch centre. The figures
-are those of release 1.1's extracted routed layout (``make
-clock-insertion``, run r20), with trunk figures that include the pads.
+covers the routed layouts of releases 1.0.1 and 1.1, and of release
+1.1.1 but for one tree. The ceilings do not add up to the target,
+because padding trades trunk delay against tree delay: a branch with a
+long trunk has a short tree, and the padding holds every branch's sinks
+near the latest branch centre. The figures are those of release 1.1.1's
+extracted routed layout (``make clock-insertion``, run r22), with trunk
+figures that include the pads.
 
-======================================  ===========  =============================
-Segment                                 Ceiling      Routed layout (release 1.1)
-======================================  ===========  =============================
-root mux and root buffer                60 ps        56.1 ps
-trunk to a gate, pads included          215 ps       117.5 to 188.7 ps
-gate                                    45 ps        14.3 to 39.0 ps
-tree below the gate                     120 ps       10.6 to 119.6 ps
-sink, pin to clock pin (target 350 ps)  350 ps       268.9 to 326.3 ps
-======================================  ===========  =============================
+======================================  ===========  ===============================
+Segment                                 Ceiling      Routed layout (release 1.1.1)
+======================================  ===========  ===============================
+root mux and root buffer                60 ps        54.0 ps
+trunk to a gate, pads included          215 ps       132.4 to 202.2 ps
+gate                                    45 ps        15.0 to 38.0 ps
+tree below the gate                     120 ps       12.3 to 123.9 ps
+sink, pin to clock pin (target 350 ps)  350 ps       282.8 to 337.4 ps
+======================================  ===========  ===============================
 
-The root takes about 55 ps, because the root buffer drives the first
-cells of all 20 trunk chains. The sinks stay within 57.4 ps of each
-other and 23.7 ps below the target at the slow corner. The typical
-corner reads 257.6 ps with 46.6 ps of skew, and the fast corner 222.5 ps
-with 40.7 ps. A flop that the tree builder hangs on a net beside leaf
-buffers gets a leaf buffer of its own, and the flow stops when a flop
-lies more than 50 um from the buffer or gate that clocks it. Both serve to keep
-the clock slew at the typical corner under its 60 ps limit (37.5 ps in
-release 1.1).
+The tree below u_gate_ba/u_icg_clone7 reads 123.9 ps, 3.9 ps over its
+ceiling; its sinks stay within the target. The root takes about 55 ps,
+because the root buffer drives the first cells of all 20 trunk chains.
+The sinks stay within 54.6 ps of each other and 12.6 ps below the target
+at the slow corner. The typical corner reads 271.3 ps with 50.1 ps of
+skew, and the fast corner 238.0 ps with 48.2 ps. A flop that the tree
+builder hangs on a net beside leaf buffers gets a leaf buffer of its
+own, and the tree and final stages stop when a flop shares a clock net
+with leaf buffers or lies more than 50 um from the buffer or gate that
+clocks it. These serve to keep the clock slew at the typical corner under
+its 60 ps limit (36.5 ps in release 1.1.1).
 
 The macros' clock pins may arrive up to 40 ps before their flops, within
 the skew target, because every macro input needs 50 ps of hold. Trunk,
@@ -772,20 +775,20 @@ leaves about 208 um2 for new logic.
 The cells per unit are listed below. The release columns are the
 synthesized netlists of those releases (``make synth``).
 
-================================  ======  ===============  =============  ===========
-Unit                              Plan    First synthesis  Release 1.0.1  Release 1.1
-================================  ======  ===============  =============  ===========
-flc_tx_std (port B egress)        10,000  20,286           20,211         20,440
-flc_tx_lo (port A egress)         11,000  18,526           18,530         18,988
-flc_fec_dec, A to B               4,000   13,403           13,409         13,378
-flc_fec_dec, B to A               4,000   14,493           14,542         14,481
-flc_rx_std (port B ingress)       9,000   10,768           10,793         10,812
-flc_rx_lo (port A ingress)        9,000   9,470            9,248          9,630
-flc_regs                          2,000   3,809            3,809          3,928
-flc_link, two                     3,000   1,000            1,000          992
-wrappers and top                  600     66               65             66
-total                             53,000  91,821           91,607         92,715
-================================  ======  ===============  =============  ===========
+================================  ======  ===============  =============  ===========  =============
+Unit                              Plan    First synthesis  Release 1.0.1  Release 1.1  Release 1.1.1
+================================  ======  ===============  =============  ===========  =============
+flc_tx_std (port B egress)        10,000  20,286           20,211         20,440       20,233
+flc_tx_lo (port A egress)         11,000  18,526           18,530         18,988       19,001
+flc_fec_dec, A to B               4,000   13,403           13,409         13,378       13,378
+flc_fec_dec, B to A               4,000   14,493           14,542         14,481       14,495
+flc_rx_std (port B ingress)       9,000   10,768           10,793         10,812       10,806
+flc_rx_lo (port A ingress)        9,000   9,470            9,248          9,630        9,597
+flc_regs                          2,000   3,809            3,809          3,928        3,928
+flc_link, two                     3,000   1,000            1,000          992          992
+wrappers and top                  600     66               65             66           66
+total                             53,000  91,821           91,607         92,715       92,496
+================================  ======  ===============  =============  ===========  =============
 
 The CRC and FEC trees over 256-bit beats, the combined beat-7 CRC and FEC
 matrices of the egresses, and the correction-term tables of the decoders
@@ -796,6 +799,10 @@ masks of the port A egress. They read their displaced slots from staging,
 so no slot is held in flops. The repairs of release 1.1's RTL freeze
 (commit df40e35) add 597 cells and 73.5 um2 (19,425.1 um2 with the
 macros), mostly the port A ingress's staging free map and order queue.
+Release 1.1.1's repairs of the cut flit's report (commit 09a3d86)
+change the two ingress units alone. Its netlist has 92,496 cells and
+19,401.0 um2 with the macros, and the units whose RTL is release 1.1's
+read from 207 cells fewer to 14 more than in release 1.1.
 
 8.2 Placement
 -------------

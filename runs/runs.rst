@@ -42,6 +42,8 @@ r19    2026-12-24  154cea0      sign-off     +6.4        0           +4.4 (f)   
 r20    2026-12-25  df40e35..    sign-off     +15.5       0           +4.9 (f)   0         0      13,082       97,811
 1.1    2026-12-25  e6d84c6      sign-off     +15.5       0           +4.9 (f)   0         0      13,082       97,811
 r21    2026-12-25  09a3d86..    sign-off     +5.8        0           +5.1 (f)   0         0      13,134       98,460
+r22    2026-12-25  8e02f7f..    sign-off     +4.0        0           +4.6 (f)   0         0      13,101       98,001
+1.1.1  2026-12-25  80fa338      sign-off     +4.0        0           +4.6 (f)   0         0      13,101       98,001
 =====  ==========  ===========  ===========  ==========  ==========  =========  ========  =====  ===========  ========
 
 A commit with a plus sign had uncommitted flow scripts in the working tree
@@ -172,3 +174,12 @@ sign-off failed on the clock slew of one flop at the typical corner
 (70.0 ps against 60), which the tree stage's change of 8ecabab
 addresses; that change was not built. Its row gives sign-off's
 figures.
+
+Run r22 (record release_1.1.1.rst) is the release 1.1.1 build of the
+same RTL, from a fresh clone at 8e02f7f in a new, empty build folder,
+with the tree stage's leaf buffers for flops beside leaf buffers and
+every stage after the tree reading its parasitics before the
+constraints. Commit 80fa338, which empties signoff/pending, was pulled
+in during the global route. Its row gives sign-off's figures on the
+extracted layout. Sign-off gave SIGNOFF PASS. Its databases up to the
+placement equal run r21's.
